@@ -2,9 +2,11 @@
 include = ["signoff/eac_top.limits.toml", "signoff/eac_top.bumps.toml"]
 design = "designs/eac_top.json"
 
+# An early look at crossings or timing may take another stage's database:
+# -D top_stage=3_3_chains.
 [files]
 synth = "build/eac_top/1_synth.v"
-odb = "build/eac_top/6_final.odb"
+odb = "build/eac_top/$top_stage.odb"
 gds = "build/eac_top/6_final.gds"
 
 # Bank SRAM inside every partition
@@ -25,6 +27,7 @@ model = ["rtl/models/fakeram_256x128.sv"]
 # An early run may take views from elsewhere: -D part_views=FOLDER.
 [vars]
 part_views = "build/eac_part"
+top_stage = "6_final"
 
 [[macro]]
 name = "eac_part"
@@ -74,11 +77,12 @@ names = ["*u_latch*"]
 reason = "the scan plan's lockup latches (DLLx1) hold each chain that crosses between the top's shift group and a partition's for half a test period"
 
 # AXI read fields that the specification fixes: INCR bursts of 32-byte beats,
-# ARID 0 or 1, and ARLEN 1 or 127
+# ARID 0 or 1, ARLEN 1 or 127, and addresses on 64-byte lines
 [[allow]]
 what = "constant_output"
-names = ["m_axi_arburst", "m_axi_arsize", "m_axi_arid[1]", "m_axi_arid[2]", "m_axi_arid[3]", "m_axi_arlen[0]", "m_axi_arlen[7]"]
-reason = "every read is an INCR burst (ARBURST 1) of 32-byte beats (ARSIZE 5) with ARID 0 or 1 and ARLEN 1 or 127, as the specification's descriptor and tile reads state"
+names = ["m_axi_arburst", "m_axi_arsize", "m_axi_arid[1]", "m_axi_arid[2]", "m_axi_arid[3]", "m_axi_arlen[0]", "m_axi_arlen[7]",
+         "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]"]
+reason = "every read is an INCR burst (ARBURST 1) of 32-byte beats (ARSIZE 5) with ARID 0 or 1 and ARLEN 1 or 127, and starts on a 64-byte descriptor line or a 4 KB tile page, as the specification's descriptor and tile reads state"
 
 [[allow]]
 what = "unread_input"

@@ -109,13 +109,19 @@ module eac_axi_read (
     end
   end
 
+  // The address's low six bits and the ID's top three are constant, so they
+  // are wired rather than registered. Registers without reset loaded only
+  // with zero would differ from the netlist's constants before the first load.
   always_ff @(posedge clk) begin
     if (request_valid && request_ready) begin
-      m_axi_araddr <= request_address;
-      m_axi_arlen  <= request_tile ? 8'd127 : 8'd1;
-      m_axi_arid   <= request_tile ? ID_TILE : ID_DESCRIPTOR;
+      m_axi_araddr[31:6] <= request_address[31:6];
+      m_axi_arlen        <= request_tile ? 8'd127 : 8'd1;
+      m_axi_arid[0]      <= request_tile;
     end
   end
+
+  assign m_axi_araddr[5:0] = 6'd0;
+  assign m_axi_arid[3:1]   = 3'd0;
 
   assign m_axi_arsize  = 3'd5;
   assign m_axi_arburst = 2'b01;

@@ -1,7 +1,8 @@
-// Fill beat register shared by the four partition drops. A beat is offered to
-// every partition at once and stays until each has taken it; a partition that
-// has taken it sees valid low until the next beat. The register is loaded
-// again in the cycle in which the last partition takes the beat.
+// Fill beat buffer shared by the four partition drops. The head beat is
+// offered to every partition at once and stays until each has taken it; a
+// partition that has taken it sees valid low until the next beat. The beats
+// wait in a two-entry skid buffer, so the ready towards the fill streamer is a
+// register and the partitions' readies end at the drop registers.
 module eac_fill_drops (
   input  logic         clk,
   input  logic         rst_n,
@@ -16,43 +17,32 @@ module eac_fill_drops (
 
   logic       beat_valid;
   logic [3:0] taken;
-  logic       beat_clk;
 
   wire [3:0] transfer  = out_valid & out_ready;
   wire       all_taken = beat_valid && ((taken | transfer) == 4'hf);
-  wire       load      = in_valid && in_ready;
 
-  assign in_ready  = !beat_valid || all_taken;
   assign out_valid = {4{beat_valid}} & ~taken;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat_valid <= 1'b0;
-      taken      <= '0;
-    end else begin
-      if (load) begin
-        beat_valid <= 1'b1;
-      end else if (all_taken) begin
-        beat_valid <= 1'b0;
-      end
-
-      if (load || all_taken) begin
-        taken <= '0;
-      end else begin
-        taken <= taken | transfer;
-      end
-    end
-  end
-
-  eac_clock_gate u_beat_gate (
+  eac_gated_skid #(
+    .WIDTH (256)
+  ) u_beats (
     .clk         (clk),
-    .enable      (load),
-    .test_enable (scan_enable),
-    .gated_clk   (beat_clk)
+    .rst_n       (rst_n),
+    .scan_enable (scan_enable),
+    .in_valid    (in_valid),
+    .in_ready    (in_ready),
+    .in_data     (in_data),
+    .out_valid   (beat_valid),
+    .out_ready   (all_taken),
+    .out_data    (out_data)
   );
 
-  always_ff @(posedge beat_clk) begin
-    out_data <= in_data;
+  always_ff @(posedge clk) begin
+    if (!rst_n || all_taken) begin
+      taken <= '0;
+    end else begin
+      taken <= taken | transfer;
+    end
   end
 
 endmodule
