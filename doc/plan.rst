@@ -712,10 +712,14 @@ because the drops of the two levels add.
 Bumps sit on a 50 um grid over the cluster, VDD and VSS alternating in a
 checkerboard, so each rail has one bump per 5,000 um2. The top's sign-off feeds
 each rail on M9 over every bump's pad footprint. The partition grid uses M1
-and M2 rails with M5 straps every 1.35 um and M6 straps every 2.7 um, one
+and M2 rails with M5 straps every 2.16 um and M6 straps every 2.7 um, one
 VDD and one VSS strap in each pitch. Most of the partition's drop is in the
 thin M2 rails and the single-cut via stacks from M2 to M5, so the M5 pitch
-sets it. With both layers at 5.4 um the first routed run dropped 0.97%. The top adds M7 straps over the partitions
-and spine and a dense M8 and M9 mesh. SRAMs count at 3 mW (128x64) and 6 mW
+sets it. With both layers at 5.4 um the first routed run dropped 0.97%.
+Denser straps (1.35 um) left global route without margin. The grid's halo
+around each SRAM ends half a row inside the placement halo, because a halo
+that ends on a rail removes that rail's via stacks along the SRAM's edge.
+The top adds M7 straps over the partitions and spine and a dense M8 and M9
+mesh. SRAMs count at 3 mW (128x64) and 6 mW
 (256x128) at full rate and 0.2 mW idle. Shift mode is held to 3% by our own
 analysis with random patterns at 50% flop toggle.

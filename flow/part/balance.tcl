@@ -1,5 +1,7 @@
-# Clock subtree balancing after the tree is built, sourced by the tree stage
-# with the SDC read and clocks propagated.
+# Clock subtree balancing, sourced by the tree stage and by the ECO stage with
+# the SDC read and clocks propagated. The caller sets balance_parasitics (the
+# command that updates wire parasitics each round) and balance_prefix (the
+# name of the new buffers).
 #
 # The tree builder starts a large gated subtree too early: flops behind the
 # big stage gates arrived up to 70 ps ahead of those behind the small entry
@@ -82,7 +84,7 @@ set block [ord::get_db_block]
 set roots [subtree_roots [[$block findBTerm clk] getNet]]
 set balanced 0
 for {set round 1} {$round <= $balance_rounds} {incr round} {
-  estimate_parasitics -placement
+  eval $balance_parasitics
   set means {}
   foreach root $roots {
     lassign $root inst input output lead
@@ -101,7 +103,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     set count [expr {int(($target - $mean) / $balance_delay + 0.5)}]
     set location [lmap coordinate [$inst getLocation] {expr {double($coordinate) / [$block getDbUnitsPerMicron]}}]
     for {set i 0} {$i < $count} {incr i} {
-      set name "clock_balance_$balanced"
+      set name "${balance_prefix}_$balanced"
       insert_buffer -buffer_cell $balance_buffer -load_pins [list [$inst getName]/$input] \
         -location $location -buffer_name $name -net_name "${name}_net"
       incr balanced

@@ -86,6 +86,8 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
+set balance_parasitics {estimate_parasitics -placement}
+set balance_prefix clock_balance
 source flow/part/balance.tcl
 
 # Legalization

@@ -23,7 +23,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAMs
 # Their supply pins are M4 rails across the whole macro, reached from the M5 straps above.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master -halo [list $pdn_macro_halo $pdn_macro_halo $pdn_macro_halo $pdn_macro_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen

@@ -37,13 +37,19 @@ set max_layer     M6
 # Power grid, supply pins on the M6 straps
 # The drop is mostly in the M2 rails and the via stacks up to M5, so the M5
 # straps are dense. With both layers at 5.4 um the first routed run dropped
-# 0.97% against the partition's 0.4% share.
+# 0.97% against the partition's 0.4% share. At 1.35 um global route had no
+# margin left, so the straps stand every 2.16 um.
 set rail_width    0.018
 set rail_pitch    0.54
 set m5_width      0.12
 set m5_spacing    0.072
-set m5_pitch      1.35
+set m5_pitch      2.16
 set m5_offset     0.3
+
+# The grid's halo around an SRAM ends half a row short of the placement halo.
+# Ending on a rail, it dropped that rail's via stacks along the SRAM's south
+# edge, and the cells there drew their ground current along 17 um of M2 rail.
+set pdn_macro_halo 0.945
 set m6_width      0.288
 set m6_spacing    0.096
 set m6_pitch      2.7

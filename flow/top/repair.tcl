@@ -68,8 +68,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair
+# No gate cloning, because a clone of a group multiplexer's merge gate left
+# its clock input on an unbuffered clock net 1.03 ns slow at SS (r05).
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # Legalization
