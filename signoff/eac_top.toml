@@ -88,3 +88,64 @@ reason = "every read is an INCR burst (ARBURST 1) of 32-byte beats (ARSIZE 5) wi
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "registers are 32-bit words, so the register port decodes reg_addr[11:2] and the byte offset is not read"
+
+# Clock-domain crossings
+# Resets are released through two-stage synchronizers in the functional mode.
+# In the test modes the synchronizers pass the pins straight through, and the
+# tester moves a reset only while the test clock is stopped.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released after two core clock edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["m_axi_aresetn"]
+to = ["u_axi_reset.first_stage", "u_axi_reset.second_stage"]
+modes = ["func"]
+reason = "interconnect reset, asserted asynchronously and released after two core clock edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset.first_stage", "u_reg_reset.second_stage"]
+modes = ["func"]
+reason = "register port reset, asserted asynchronously and released after two register clock edges"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "m_axi_aresetn", "reg_rst_n"]
+modes = ["capture"]
+reason = "test_mode bypasses the reset synchronizers so that capture sees a controllable reset; the tester changes a reset pin only while tck is stopped"
+
+# TRST* clears the TAP asynchronously and is released while TCK is held low,
+# as IEEE 1149.1 requires of the test controller.
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "TRST* resets the TAP's controller and instruction register directly; it is released only with TCK stopped, so no TAP flop sees the release near a clock edge"
+
+# Register handshake between reg_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_regs.core_acknowledge", "core_in_reset"]
+reason = "request, acknowledge and core-in-reset levels of the register handshake, each through a two-flop synchronizer (eac_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.command_word", "u_regs.command_write", "u_regs.command_start", "u_regs.command_clear", "u_regs.command_desc_base", "u_regs.command_desc_count"]
+reason = "the command register is loaded only at launch, while the core side is idle, and holds until the acknowledge returns; the core side takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_read_data"]
+reason = "the core's read data is held from the acknowledge until the next request; the register side takes it in the cycle that the synchronized acknowledge finishes the access"
+
+# Scan inputs in the functional mode
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "test_mode holds scan_enable low in the functional mode, so the scan inputs reach only SI pins and lockup latches whose outputs no functional register reads"
