@@ -39,6 +39,17 @@ if {[llength $scan_data]} {
   set_false_path -to $scan_data
 }
 
+# Clock gates
+# With SE at 1 a clock gate passes every clock edge, so its ENA input cannot
+# change its output in shift and its gating check guards nothing. Between
+# groups a tap apart, the checks from partition outputs read as hold misses
+# of up to 1.09 ns. The shift through every chain relies on SE alone: with SE
+# tied low it fails (make scan-top-bad).
+set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] -filter "name == ENA"]
+if {[llength $gate_enables]} {
+  set_false_path -to $gate_enables
+}
+
 # Partition data inputs
 # In shift every partition flop is a scan cell with SE at 1 as well, so a
 # partition's data inputs (rays, fill, pixel ready, pass-through bus and its

@@ -218,3 +218,27 @@ that motivated each one.
      - Upright SRAMs in two facing pairs with a pin channel in each. The spine
        grows from about 35 um to 92 um.
      - top placement r03 and its global-route probe (no overflow)
+   * - D4
+     - The four partitions' ``fill_ready`` outputs joined combinationally in
+       the shared beat register ran across the spine into the fill streamer
+       and its staging SRAMs: setup -234 ps in func at SS, and hold -1.09 ns
+       in shift at SS, where the SRAMs are no scan cells (r05).
+     - serious
+     - The beats wait in a two-entry gated skid buffer, whose ready towards
+       the streamer is a register. The partitions' readies end at the drop
+       registers. 256 more flops.
+     - top bench (all 12 runs) and mutants; the top's timing at global route
+       (r07)
+   * - D5
+     - The tree builder moved and cloned the group multiplexers' merge gates
+       towards the partitions, so each kept an unbuffered clock input from the
+       east end: a 1.2 ns edge, and in capture the partitions' pins up to
+       525 ps after the top's flops, so hold missed by up to 685 ps (r05, and
+       r07 before the fix).
+     - serious
+     - The multiplexers are locked during the tree build. Each partition's
+       clock is fed from the east end through tree buffers every 80 um and
+       delayed so that the four pins arrive together, at the core tree's
+       arrival less the partition's insertion delay.
+     - the top's clock tree stage (pins within 31 ps) and its timing at global
+       route in every mode (r07)

@@ -692,11 +692,17 @@ The south spine holds the top's logic and its four 256x128 SRAMs. Turned R90
 the SRAMs lie along the spine and keep it about 35 um tall. Tile fetch and the
 staging pair are at the spine's centre below the AXI pins, the output unit and
 line buffers beside them below the pixel pins, and the register port, TAP and
-test clocks at the east end. The fill bus leaves one shared beat register
-at the spine's centre, and each partition's ray port is driven straight from
-the stepper's register for that partition. The partition's port budget leaves
-the top half a period for these wires, so no register is needed at each drop,
-which saves about 1,800 flops. The top routes on
+test clocks at the east end. The fill bus leaves a shared two-entry beat
+buffer at the spine's centre, and each partition's ray port is driven straight
+from the stepper's register for that partition. The partition's port budget
+leaves the top half a period for these wires, so no register is needed at each
+drop, which saves about 1,800 flops. The four partitions' ``fill_ready``
+outputs end at the beat buffer's registers. The buffer's own ready towards the
+fill streamer is a register, because joined combinationally the four readies
+ran across the spine into the streamer and its staging SRAMs and missed setup
+by 234 ps at SS. The group multiplexers stay at the east end, and each
+partition's clock reaches it through a chain of tree buffers, delayed so that
+all four clock pins arrive together. The top routes on
 M1 to M7, and M8 and M9 carry power only.
 
 

@@ -17,6 +17,12 @@ set min_clock_layer        M4
 # top's trees, so the partition side keeps the shortest tree it can have.
 set delay_buffer           BUFx2_ASAP7_75t_L
 set delay_buffer_limit     60
+# A pin closer than this to its target gets no delay buffer, since one
+# BUFx2 after a tree buffer adds about 50 ps at SS.
+set delay_min_gap          25.0
+
+# Tree buffers along a partition's clock feed, one every so many um
+set part_clock_step        80.0
 
 # Port buffers
 set port_input_buffer  BUFx2_ASAP7_75t_L

@@ -75,6 +75,20 @@ foreach iterm [[$block findNet tck] getITerms] {
   }
 }
 
+# Group multiplexers held in place
+# The tree builder moves a clock gate to the middle of its sinks and clones it
+# for far groups of them. It took two partitions' multiplexers halfway across
+# the die, each behind an unbuffered clock input with a 1.2 ns edge. It
+# leaves a fixed cell alone, so the multiplexers are locked for the build.
+set held_muxes {}
+foreach inst [$block getInsts] {
+  if {[string match u_test_clocks/* [$inst getName]] && ![string match u_test_clocks/u_delay_line/* [$inst getName]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held_muxes $inst
+  }
+}
+
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
@@ -83,6 +97,9 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
 foreach iterm $line_inputs {
   $iterm connect [$block findNet tck]
   [$iterm getInst] setDoNotTouch 1
+}
+foreach inst $held_muxes {
+  $inst setPlacementStatus PLACED
 }
 set line_after [delay_line_nets]
 if {$line_after ne $line_before} {
@@ -219,12 +236,11 @@ proc mean_arrival {pins} {
   mean [lmap pin $pins {get_property $pin arrival_max_rise}]
 }
 
-proc delay_root {driver kinds target prefix} {
+proc delay_root {driver pins target prefix} {
   global delay_buffer delay_buffer_limit
   set block [ord::get_db_block]
   set inst [$block findInst $driver]
   set location [lmap value [$inst getLocation] {expr {double($value) / [$block getDbUnitsPerMicron]}}]
-  set pins [kind_pins $kinds]
   set added 0
   set buffers {}
   set first [mean_arrival $pins]
@@ -262,12 +278,81 @@ proc delay_root {driver kinds target prefix} {
   foreach buffer $buffers {
     $buffer setDoNotTouch 1
   }
-  puts [format "cts: %d delay buffers after %s, mean arrival of %s from %.1f to %.1f ps for %.1f" \
-    $added $driver [join $kinds {, }] $first $now $target]
+  puts [format "cts: %d delay buffers after %s, mean arrival of %d pins from %.1f to %.1f ps for %.1f" \
+    $added $driver [llength $pins] $first $now $target]
   if {$now < $target - 30} {
     error "cts: $driver stays [format %.1f [expr {$target - $now}]] ps short of its target"
   }
   return $now
+}
+
+# Partition clock feeds
+# A partition's clock net that has no lockup latch on it has one sink, so the
+# tree builder leaves it alone. Its multiplexer, or a buffer that placement
+# put on the net, can stand 300 um from the partition's clock pin, so a long
+# net gets a chain of tree buffers along the way.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set part_feeds {}
+set feed_buffers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $part_master} continue
+  regexp $part_name_pattern [$inst getName] -> index
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  set driver [driver_of $net]
+  lassign [$driver getLocation] x0 y0
+  set box [$pin getBBox]
+  set x1 [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y1 [expr {min(([$box yMin] + [$box yMax]) / 2, [[$block getCoreArea] yMax])}]
+  set count [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / ($part_clock_step * $dbu))}]
+  if {[llength [$net getITerms]] == 2 && $count > 0} {
+    for {set i $count} {$i >= 1} {incr i -1} {
+      set x [expr {($x0 + ($x1 - $x0) * $i / ($count + 1.0)) / $dbu}]
+      set y [expr {($y0 + ($y1 - $y0) * $i / ($count + 1.0)) / $dbu}]
+      set name part${index}_clock_feed_$i
+      insert_buffer -net [[[$driver findITerm Y] getNet] getName] -buffer_cell $clock_buffer -location [list $x $y] \
+        -buffer_name $name -net_name ${name}_net
+      foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set buffer [$iterm getInst]
+        }
+      }
+      [[$buffer findITerm Y] getNet] setSigType CLOCK
+      lappend feed_buffers $buffer
+    }
+    puts [format "cts: u_part%d clock pin fed through %d buffers over %.0f um" $index $count \
+      [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]]
+  }
+  dict set part_feeds $index [list [$driver getName] [sta::find_pin "[$inst getName]/clk"]]
+}
+global_connect
+foreach buffer $feed_buffers {
+  $buffer setDoNotTouch 1
+}
+detailed_placement
+
+# The four partition pins are brought to one arrival: the latest of them, or
+# the core tree's less the partition's insertion where that is later, so
+# that the top's paths to every partition see one clock.
+estimate_parasitics -placement
+set core_now [mean_arrival [kind_pins {{core flop} {core gated flop}}]]
+set latest [tcl::mathfunc::max {*}[lmap {index feed} $part_feeds {get_property [lindex $feed 1] arrival_max_rise}]]
+set part_target [expr {max($latest, $core_now - $part_insertion)}]
+puts [format "cts: partition pins aimed at %.1f ps (latest pin %.1f, core tree %.1f)" $part_target $latest $core_now]
+dict for {index feed} $part_feeds {
+  lassign $feed driver pin
+  if {$part_target - [get_property $pin arrival_max_rise] > $delay_min_gap} {
+    delay_root $driver [list $pin] $part_target part${index}_clock_delay
+  }
 }
 
 # The tree builder already delays the partition pins and the core tree
@@ -287,8 +372,10 @@ dict for {index arrival} $pins {
 }
 set part_arrival [mean [dict values $pins]]
 set core_target [expr {$part_arrival + $part_insertion}]
-set core_mean [delay_root u_test_clocks/u_top_mux/u_merge {{core flop} {core gated flop}} $core_target top_clock_delay]
-delay_root u_test_clocks/u_top_reg_mux/u_merge {{register flop} {register gated flop}} $core_mean register_clock_delay
+set core_mean [delay_root u_test_clocks/u_top_mux/u_merge [kind_pins {{core flop} {core gated flop}}] \
+  $core_target top_clock_delay]
+delay_root u_test_clocks/u_top_reg_mux/u_merge [kind_pins {{register flop} {register gated flop}}] \
+  $core_mean register_clock_delay
 
 # Legalization
 detailed_placement
