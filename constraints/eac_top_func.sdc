@@ -33,3 +33,10 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_in*]
 set_max_delay 5000 -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -from [get_ports scan_in*]
 set_false_path -hold -to [get_ports scan_out*]
+
+# The same holds inside: test_mode at 0 makes scan_enable 0 at every
+# partition's scan_en pin, so each partition scan cell selects D and its
+# scan_in is captured nowhere. The partition's timing view cannot see that
+# case, and its scan_in setup read -136 ps at SS at global route (r07).
+set_max_delay 5000 -ignore_clock_latency -to [get_pins g_part*.u_part/scan_in*]
+set_false_path -hold -to [get_pins g_part*.u_part/scan_in*]

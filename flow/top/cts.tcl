@@ -358,8 +358,10 @@ dict for {index feed} $part_feeds {
 # The tree builder already delays the partition pins and the core tree
 # against each other, counting the views' longest tree path. The core tree
 # is topped up here if it stays short of the partitions' mean pin arrival
-# plus the middle of their insertion, and the register tree is brought to
-# the core tree, since both capture on one tap in capture mode.
+# plus the middle of their insertion. The register tree is brought to the
+# core tree's insertion below its multiplexer, since both start at tap 2 in
+# the test modes. Counted from the ports, as at first, the register flops
+# came out 1 ns after the core flops in shift and capture (r07).
 set pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $part_master} {
@@ -374,8 +376,13 @@ set part_arrival [mean [dict values $pins]]
 set core_target [expr {$part_arrival + $part_insertion}]
 set core_mean [delay_root u_test_clocks/u_top_mux/u_merge [kind_pins {{core flop} {core gated flop}}] \
   $core_target top_clock_delay]
+proc merge_arrival {mux} {
+  estimate_parasitics -placement
+  get_property [sta::find_pin u_test_clocks/$mux/u_merge/Y] arrival_max_rise
+}
+set register_target [expr {$core_mean - [merge_arrival u_top_mux] + [merge_arrival u_top_reg_mux]}]
 delay_root u_test_clocks/u_top_reg_mux/u_merge [kind_pins {{register flop} {register gated flop}}] \
-  $core_mean register_clock_delay
+  $register_target register_clock_delay
 
 # Legalization
 detailed_placement
