@@ -1,0 +1,101 @@
+r06: partition with a lighter grid, the SRAM halo fixed and subtree balance in the ECO
+======================================================================================
+
+This run took the partition from the floorplan to detailed routing after r04
+had shown that the 1.35 um M5 grid left global route no margin. It ran with
+``make part-repair`` and ``make part-route`` at 8 threads, on the synthesis of
+the previous session (unchanged RTL).
+
+Power grid
+----------
+
+We compared grids on r04's repaired partition with OpenROAD's own analysis
+(``analyze_power_grid``, 20% activity on every net, the same for every grid),
+rebuilding only the grid each time. The figures are relative, and the
+sign-off reads its own activity:
+
+================================ ========= ========= ================================
+M5 pitch (M6 at 2.7 um)          VDD worst VSS worst Global route overflow cleared
+================================ ========= ========= ================================
+5.4 um                           0.80%     0.79%     --
+2.7 um                           0.36%     0.65%     --
+2.16 um                          0.25%     0.68%     after 33 extra iterations
+1.92 um                          0.22%     0.67%     after 22 extra iterations
+1.35 um (r04)                    0.16%     0.65%     failed (GRT-0116) in r04
+2.16 um, grid halo 0.945 um      0.25%     0.26%     --
+1.35 um, grid halo 0.945 um      0.16%     0.16%     --
+================================ ========= ========= ================================
+
+VSS stayed at 0.65% whatever the pitch. Its worst cells were one row at
+y = 61.56 um, from the core's west edge to 14 um, where the drop rose along
+the M2 rail::
+
+    input468,VSS,M1,2.4030,61.5600,0.004066
+    input302,VSS,M1,9.8010,61.5600,0.003247
+    hold10250,VSS,M1,13.9590,61.5600,0.002318
+
+That rail lies exactly on the edge of the SRAM grid's halo (1.08 um, four
+rows) under bank 0, whose SRAM sits in the core's corner. pdngen dropped the
+rail's via stacks along the SRAM's south edge, so the rail was fed only from
+its east end. A grid halo of 0.945 um ends half a row inside the placement
+halo, keeps those vias, and brought VSS to 0.26%. r02's sign-off figure
+(VSS 0.97% against VDD 0.90%) carried the same fault. We chose 2.16 um, at
+about a third fewer via stacks than r04, with 0.25% and 0.26% on this
+scale. Scaled by r02's ratio of sign-off to this analysis on VDD (0.90 to
+0.80), that is an estimate of about 0.29% against the 0.4% share.
+
+Clock tree and repair
+---------------------
+
+=================== ============ ============ =================================
+Stage               Setup WNS    Hold WNS     Note
+=================== ============ ============ =================================
+tree                -142.9 ps    -73.7 ps     500 balance buffers
+repair              -15.3 ps     +5.9 ps      placement wires, no improver
+global route        -67.5 ps     -6.7 ps      after repair on routed estimates
+=================== ============ ============ =================================
+
+At the tree stage the gated flops spread from 401.6 to 478.7 ps, and on the
+global route's parasitics from 419.4 to 511.4 ps. The worst setup path at
+global route runs from ``u_gather/filter_out[10]`` into
+``u_bilinear/g_channel[2].s1_line_y[15]``; its logic takes 815 ps, and its
+launch clock arrives 79 ps after its capture clock (450 and 371 ps with the
+5% derates), so the skew between the two subtrees loses the path. The ECO
+stage now runs the subtree balance again on the extracted layout, before its
+repair.
+
+Global route cleared its overflow after 38 extra iterations and took 20
+minutes with the repair on its estimates (usage: M2 51%, M3 43%, M4 36%,
+M5 18%, M6 26%).
+
+Detailed route
+--------------
+
+============= ======= ==========================================
+Iteration     Markers Time
+============= ======= ==========================================
+0             19,769  28 min
+1             3,492   28 min
+2             2,669   24 min
+3             284
+4             46
+5, 6          34      11 min each
+7 (stubborn)  4       44 min
+8 to 63       4       about 30 s each
+============= ======= ==========================================
+
+The route took 3 h 19 min (11,945 s) at 8 threads and peaked at 20.8 GB. The
+markers after iteration 2 were mostly M3 metal spacing (681), M2 end-of-line
+keep-out (519) and M2 rechecks (217). The four that no iteration could
+remove are one of a kind, M4 metal spacing where the two SRAMs of a bank
+abut at y = 84.24 um, at the buffer-0 SRAM's ``read_data`` pin that ends on
+its north edge::
+
+    violation type: Metal Spacing
+        srcs: inst:u_tile_bank/g_bank\[1\].g_buffer\[0\].u_sram/u_macro net:u_tile_bank/read_data\[192\]
+        bbox = (30.8880, 84.2400) - (30.9120, 84.2880) on Layer M4
+
+The pin's M4 shape ends on the SRAM's edge, and the north SRAM's M4
+obstruction starts there, so any wire on the pin is too close to it. A row
+of space between the two SRAMs of each bank is the fix for the next
+floorplan; the router cannot mend it.
