@@ -19,13 +19,16 @@ pass-through register column between the bank pairs.*
 **Status: not signed off.** Both levels are placed at 943 ps. The partition
 had one whole sign-off run on a route stopped after two router iterations
 (r02), which fails on that route, fast-corner hold, slew, IR and shift-group
-skew. Its next run (r04) has a denser power grid and balanced clock subtrees;
-its detailed route came down to 15 markers in eight iterations and was
-stopped in its stubborn-tile iterations, before it wrote a database, so the
-ECO stage, GDS and sign-off have not run on it. The top (r05, on the partition views of r02) has its
-chains stitched, a clock tree aligned to the partitions' insertion, a route
-with 2 router markers left and a GDS; its whole sign-off run has not
-finished. `signoff/pending` lists every open item with its figure and reason.
+skew. Its latest run (r06) has a lighter M5 grid with the SRAM grid halo
+moved off the rails (estimated 0.29% drop against the 0.4% share), was
+routed to 4 router markers where the two SRAMs of a bank abut, and then
+went to the timing ECO stage with a second subtree balance on the extracted
+layout. The top's fill ready is registered and its constant AXI bits wired,
+so its `rtl` and `crossings` checks pass, and its clock tree now holds the
+group multiplexers and feeds the partition clocks through buffers (r07, at
+global route only). Its last routed run and whole sign-off attempt (r05) are
+on older partition views. `signoff/pending` lists every open item with its
+figure and reason.
 
 ## Targets and results
 
@@ -53,7 +56,8 @@ finished. `signoff/pending` lists every open item with its figure and reason.
 | SRAMs | 36 | 36 (8 per partition, 4 in the top) | RTL |
 | Scan chains | <= 500 flops, one shift group each | partition: 17 chains of at most 437; top: 8 chains of at most 447; all 76 shifted through from the TAP in gate-level simulation (top after repair) | `make scan-part`, `make scan-top`, r05 |
 | Partition DRC, LVS, routing | clean | 87 DRC markers, 122 LVS shorts, 1,861 router markers (unfinished route) | r02 |
-| Static IR, partition grid variant of r04 (own analysis, placed, relative) | lower than r02 | 0.43% against 1.83% for r02's grid | r04 |
+| Static IR, partition grid of r06 (own analysis, repaired partition, relative) | lower than r02 | VDD 0.25%, VSS 0.26% against 0.80% and 0.79% for r02's grid; about 0.29% scaled to sign-off (estimate) | r06 |
+| Partition detailed route | clean | 4 router markers, all at the SRAM pair abutment (M4 spacing) | r06 |
 | Static IR in shift, 50% flop toggle, bumps to partition cells | < 3% per rail | 2.0% / 2.1% (estimate: top at its tree stage, r02 partition) | `make shift-ir` |
 | Static IR at 1.25 times the workload, bumps to partition cells | < 3% per rail | 3.63% / 3.91% (top estimate, r02 partition grid) | `make flat-ir` |
 | Flat timing across the hierarchy, every mode, SS and FF | slack >= 0 | fails: func setup -256 ps at SS on the top's global route estimate | `make flat-timing` |
@@ -62,6 +66,8 @@ finished. `signoff/pending` lists every open item with its figure and reason.
 | Hold, top, func FF / shift SS / capture SS (sign-off) | >= 0 | -28 ps / -1.09 ns / -361 ps | r05 |
 | Top LVS, routing | clean | 1 short; 2 router markers | r05 |
 | Top DRC (sign-off) | clean | not finished | `signoff/pending` |
+| Top crossings and RTL match (sign-off checks) | pass | pass (14 of 14 crossing items; rtl, equiv, structure on the repaired top) | r07 |
+| Core clock at SS, top at global route (own timing, estimated wires, r06 partition views before routing) | setup >= 0 | -56.7 ps; shift hold -75 ps, capture hold -312 ps, capture setup -643 ps | r07 |
 
 The cell estimates were off: at the reorder depth that full rate needs (48),
 the partition is about 1.8 times its 25,000-cell estimate and the top about
