@@ -99,3 +99,66 @@ The pin's M4 shape ends on the SRAM's edge, and the north SRAM's M4
 obstruction starts there, so any wire on the pin is too close to it. A row
 of space between the two SRAMs of each bank is the fix for the next
 floorplan; the router cannot mend it.
+
+ECO stage
+---------
+
+The ECO stage ran twice on this route and was stopped both times in its
+incremental global route, so it wrote no database. What its log showed
+before that, on the extracted layout::
+
+    worst slack max -40.51     (at its start)
+    balance: round 1, 207 roots, subtree means 384.9 to 472.5 ps
+    balance: round 3, 207 roots, subtree means 469.9 to 488.3 ps
+    balance: 903 buffers ahead of subtree roots
+    [INFO RSZ-0032] Inserted 3183 hold buffers.
+    eco: 7778 nets to route again
+
+Balancing the subtrees again moved 2,789 endpoints into hold misses, whose
+repair took 3,183 buffers and left 7,778 nets to route again. That is far
+more than the few nets an ECO should touch, and at the route's pace it would
+have taken over an hour. The next run should balance on the global route's
+parasitics in the repair stage instead, where the buffers cost no reroute.
+
+Sign-off on the route
+---------------------
+
+Since the ECO had no database, the route itself went through the final
+stage's fill and extraction (``flow/part/final.tcl`` reading
+``5_2_route.odb`` in a scratch copy) and through part of the sign-off
+(``signoff run signoff/eac_part.toml --only parasitics,corners,slack,clocks,electrical,power,ir,grid,placement,routing``).
+Its GDS, DRC, LVS and the functional groups were not run.
+
+============== ======== =====================================================
+Check          Result   Figure
+============== ======== =====================================================
+placement      pass
+grid           pass
+parasitics     pass
+corners        pass
+power          pass     51.6 mW (activity from the bench)
+ir             pass     VDD 0.22%, VSS 0.26% against 0.4% (r02: 0.90%, 0.97%)
+routing        fail     4 M4 spacing markers at the SRAM abutments, 0 shorts
+slack          fail     setup -40.5 ps func SS (8 endpoints); hold -3.7 ps
+                        at FF in every mode (12 endpoints, u_reorder scan
+                        links)
+clocks         fail     clock slew 90.8 ps at TT against 60 (22 pins)
+electrical     fail     slew 0.575 ns at SS against 0.32 (99 pins), in
+                        u_tile_bank
+============== ======== =====================================================
+
+The IR figures are estimates, since the SRAMs' power rests on their Liberty
+and the specification's figures. Our own shift-group skew check on the same
+netlist and SPEF (``make shift-skew-part``) gives 94.3 ps at SS (379.1 to
+473.4 ps) and 75.0 ps at FF, under the 100 ps limit, against 139 ps in r02.
+
+.. image:: images/r06_part_routed.png
+   :width: 600
+
+What was not run
+----------------
+
+The ECO stage did not finish, so its repairs of setup, hold, slew and clock
+slew were not measured on a routed database. The GDS, DRC, LVS, the
+functional sign-off groups and the scan shift simulation were not run on
+this route. The route's four markers need a floorplan change.

@@ -11,19 +11,20 @@ four-pixel words. It is built in ASAP7 at 1.06 GHz (943 ps at SS, 0.63 V,
 100 C) with staggered scan shift, hardened as `eac_part` (placed four times)
 and `eac_top`.
 
-<img src="runs/images/r01_part_placed.png" width="480" alt="eac_part at placement">
+<img src="runs/images/r06_part_routed.png" width="480" alt="eac_part routed">
 
-*`eac_part` after placement (run r01): bank SRAMs along the north edge, the
-pass-through register column between the bank pairs.*
+*`eac_part` after detailed route (run r06): bank SRAMs along the north edge,
+the pass-through register column between the bank pairs.*
 
 **Status: not signed off.** Both levels are placed at 943 ps. The partition
 had one whole sign-off run on a route stopped after two router iterations
 (r02), which fails on that route, fast-corner hold, slew, IR and shift-group
 skew. Its latest run (r06) has a lighter M5 grid with the SRAM grid halo
-moved off the rails (estimated 0.29% drop against the 0.4% share), was
-routed to 4 router markers where the two SRAMs of a bank abut, and then
-went to the timing ECO stage with a second subtree balance on the extracted
-layout. The top's fill ready is registered and its constant AXI bits wired,
+moved off the rails and was routed to 4 router markers, where the two SRAMs
+of a bank abut. Part of the sign-off on that route passes IR (0.22% and
+0.26% against the 0.4% share) and our shift-group skew check gives 94 ps,
+while setup (-40.5 ps), hold (-3.7 ps), data and clock slew still fail; the
+timing ECO stage that should repair them did not finish. The top's fill ready is registered and its constant AXI bits wired,
 so its `rtl` and `crossings` checks pass, and its clock tree now holds the
 group multiplexers and feeds the partition clocks through buffers (r07, at
 global route only). Its last routed run and whole sign-off attempt (r05) are
@@ -56,7 +57,9 @@ figure and reason.
 | SRAMs | 36 | 36 (8 per partition, 4 in the top) | RTL |
 | Scan chains | <= 500 flops, one shift group each | partition: 17 chains of at most 437; top: 8 chains of at most 447; all 76 shifted through from the TAP in gate-level simulation (top after repair) | `make scan-part`, `make scan-top`, r05 |
 | Partition DRC, LVS, routing | clean | 87 DRC markers, 122 LVS shorts, 1,861 router markers (unfinished route) | r02 |
-| Static IR, partition grid of r06 (own analysis, repaired partition, relative) | lower than r02 | VDD 0.25%, VSS 0.26% against 0.80% and 0.79% for r02's grid; about 0.29% scaled to sign-off (estimate) | r06 |
+| Static IR, partition share at workload power, r06 route (sign-off, SRAM power estimated) | <= 0.4% | VDD 0.22%, VSS 0.26% | r06 |
+| Core clock at SS, partition routed and extracted, r06 before its ECO (sign-off) | setup >= 0 | -40.5 ps, 8 endpoints; hold at FF -3.7 ps, 12 endpoints | r06 |
+| Skew within the partition's shift group, r06 route | < 100 ps | 94.3 ps at SS, 75.0 ps at FF | `make shift-skew-part`, r06 |
 | Partition detailed route | clean | 4 router markers, all at the SRAM pair abutment (M4 spacing) | r06 |
 | Static IR in shift, 50% flop toggle, bumps to partition cells | < 3% per rail | 2.0% / 2.1% (estimate: top at its tree stage, r02 partition) | `make shift-ir` |
 | Static IR at 1.25 times the workload, bumps to partition cells | < 3% per rail | 3.63% / 3.91% (top estimate, r02 partition grid) | `make flat-ir` |
