@@ -155,10 +155,15 @@ netlist and SPEF (``make shift-skew-part``) gives 94.3 ps at SS (379.1 to
 .. image:: images/r06_part_routed.png
    :width: 600
 
+On the same database our gate-level scan shift (``make scan-part
+SCAN_INPUT=build/eac_part/6_final.odb``) shifted through all 17 chains of at
+most 437 flops, shift, capture and shift, with 0 wrong bits of 2,236, and
+the SLVT share (``make slvt-part``) is 21.94% of 58,150 cells.
+
 What was not run
 ----------------
 
 The ECO stage did not finish, so its repairs of setup, hold, slew and clock
-slew were not measured on a routed database. The GDS, DRC, LVS, the
-functional sign-off groups and the scan shift simulation were not run on
-this route. The route's four markers need a floorplan change.
+slew were not measured on a routed database. The GDS, DRC, LVS and the
+functional sign-off groups were not run on this route. The route's four
+markers need a floorplan change.

@@ -49,13 +49,13 @@ figure and reason.
 | Core clock at SS, top placed (ideal clocks, partition views) | 943 ps | +44.4 ps | r03 |
 | SLVT share, top | <= 32% of cells | 18.5% | r03 |
 | Floorplan: partitions in a row, channels under 10 um | 6 um channels | met, checked | r03 |
-| SLVT share, partition | <= 32% of cells | 26.5% | r01 |
+| SLVT share, partition | <= 32% of cells | 21.9% of 58,150 cells (routed) | r06, `make slvt-part` |
 | Partition utilization | 54% | 55.3% | r01 |
 | Partition outline | 1.6:1, long side east-west | 1.600:1 | r01 |
 | Partition cells (estimate 25,000) | ceiling 50,000 | 46,251 placed | r01 |
 | Top cells of its own (estimate 14,000) | ceiling 28,000 | 20,149 placed | r03 |
 | SRAMs | 36 | 36 (8 per partition, 4 in the top) | RTL |
-| Scan chains | <= 500 flops, one shift group each | partition: 17 chains of at most 437; top: 8 chains of at most 447; all 76 shifted through from the TAP in gate-level simulation (top after repair) | `make scan-part`, `make scan-top`, r05 |
+| Scan chains | <= 500 flops, one shift group each | partition: 17 chains of at most 437, shifted through on the routed netlist (r06, 0 wrong bits); top: 8 chains of at most 447; all 76 shifted through from the TAP in gate-level simulation (top after repair, r02 partition) | `make scan-part`, `make scan-top`, r05, r06 |
 | Partition DRC, LVS, routing | clean | 87 DRC markers, 122 LVS shorts, 1,861 router markers (unfinished route) | r02 |
 | Static IR, partition share at workload power, r06 route (sign-off, SRAM power estimated) | <= 0.4% | VDD 0.22%, VSS 0.26% | r06 |
 | Core clock at SS, partition routed and extracted, r06 before its ECO (sign-off) | setup >= 0 | -40.5 ps, 8 endpoints; hold at FF -3.7 ps, 12 endpoints | r06 |
