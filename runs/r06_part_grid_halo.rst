@@ -160,6 +160,17 @@ SCAN_INPUT=build/eac_part/6_final.odb``) shifted through all 17 chains of at
 most 437 flops, shift, capture and shift, with 0 wrong bits of 2,236, and
 the SLVT share (``make slvt-part``) is 21.94% of 58,150 cells.
 
+With this partition and the top of r07 at global route (top wires estimated
+from placement, so an estimate), the chip-level checks give::
+
+    flat_ir: VDD 2.149% against 3.00% (worst partition pins at g_part[0].u_part)
+    flat_ir: VSS 2.254% against 3.00% (worst partition pins at g_part[0].u_part)
+    shift_ir: VDD 1.168% against 3.00% (worst partition pins at g_part[0].u_part)
+    shift_ir: VSS 1.202% against 3.00% (worst partition pins at g_part[0].u_part)
+
+The partition's own part of the flat figure is 0.281% on VDD and 0.324% on
+VSS, against 1.12% and 1.22% with r02's grid.
+
 What was not run
 ----------------
 

@@ -61,8 +61,8 @@ figure and reason.
 | Core clock at SS, partition routed and extracted, r06 before its ECO (sign-off) | setup >= 0 | -40.5 ps, 8 endpoints; hold at FF -3.7 ps, 12 endpoints | r06 |
 | Skew within the partition's shift group, r06 route | < 100 ps | 94.3 ps at SS, 75.0 ps at FF | `make shift-skew-part`, r06 |
 | Partition detailed route | clean | 4 router markers, all at the SRAM pair abutment (M4 spacing) | r06 |
-| Static IR in shift, 50% flop toggle, bumps to partition cells | < 3% per rail | 2.0% / 2.1% (estimate: top at its tree stage, r02 partition) | `make shift-ir` |
-| Static IR at 1.25 times the workload, bumps to partition cells | < 3% per rail | 3.63% / 3.91% (top estimate, r02 partition grid) | `make flat-ir` |
+| Static IR in shift, 50% flop toggle, bumps to partition cells | < 3% per rail | 1.17% / 1.20% (estimate: top at global route, r07; r06 partition routed) | `make shift-ir` |
+| Static IR at 1.25 times the workload, bumps to partition cells | < 3% per rail | 2.15% / 2.25% (estimate: top at global route, r07; r06 partition routed, its own share 0.28% / 0.32%) | `make flat-ir` |
 | Flat timing across the hierarchy, every mode, SS and FF | slack >= 0 | fails: func setup -256 ps at SS on the top's global route estimate | `make flat-timing` |
 | Scan shift through all 76 chains, through the TAP | every bit | 33,236 scan flops, 0 wrong (top after repair, r02 partition) | `make scan-top` |
 | Core clock at SS, top routed and extracted (sign-off) | setup >= 0 | -234 ps, 184 endpoints (r02 partition views) | r05 |
