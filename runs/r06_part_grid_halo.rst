@@ -4,7 +4,7 @@ r06: partition with a lighter grid, the SRAM halo fixed and subtree balance in t
 This run took the partition from the floorplan to detailed routing after r04
 had shown that the 1.35 um M5 grid left global route no margin. It ran with
 ``make part-repair`` and ``make part-route`` at 8 threads, on the synthesis of
-the previous session (unchanged RTL).
+the partition synthesis of r04 (unchanged RTL).
 
 Power grid
 ----------

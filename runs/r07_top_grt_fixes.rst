@@ -6,7 +6,7 @@ that r05 called for and a new clock feed to the partitions. It used the
 partition's views from r06's repair stage (``PART_VIEW_SOURCE=4_2_repair``),
 whose pins match the final partition but whose timing is estimated, so every
 figure here is an estimate. The top was not routed in detail, since the
-partition's detailed route took the machine's memory for most of the session.
+partition's detailed route held most of the machine's memory meanwhile.
 It ran with ``make top-grt PART_VIEW_SOURCE=4_2_repair`` at 6 threads.
 
 RTL changes
