@@ -3,8 +3,8 @@ r06: partition with a lighter grid, the SRAM halo fixed and subtree balance in t
 
 This run took the partition from the floorplan to detailed routing after r04
 had shown that the 1.35 um M5 grid left global route no margin. It ran with
-``make part-repair`` and ``make part-route`` at 8 threads, on the synthesis of
-the partition synthesis of r04 (unchanged RTL).
+``make part-repair`` and ``make part-route`` at 8 threads, on r04's synthesis
+(unchanged RTL).
 
 Power grid
 ----------
