@@ -55,7 +55,7 @@ figure and reason.
 | Partition cells (estimate 25,000) | ceiling 50,000 | 46,251 placed | r01 |
 | Top cells of its own (estimate 14,000) | ceiling 28,000 | 20,149 placed | r03 |
 | SRAMs | 36 | 36 (8 per partition, 4 in the top) | RTL |
-| Scan chains | <= 500 flops, one shift group each | partition: 17 chains of at most 437, shifted through on the routed netlist (r06, 0 wrong bits); top: 8 chains of at most 447; all 76 shifted through from the TAP in gate-level simulation (top after repair, r02 partition) | `make scan-part`, `make scan-top`, r05, r06 |
+| Scan chains | <= 500 flops, one shift group each | partition: 17 chains of at most 437, shifted through on the routed netlist (r06, 0 wrong bits); top: 8 chains of at most 478 (3,824 scan flops since the fill buffer's tail register, r07), all 76 shifted through from the TAP in gate-level simulation on r05's repaired top with the r02 partition | `make scan-part`, `make scan-top`, r05, r06, r07 |
 | Partition DRC, LVS, routing | clean | 87 DRC markers, 122 LVS shorts, 1,861 router markers (unfinished route) | r02 |
 | Static IR, partition share at workload power, r06 route (sign-off, SRAM power estimated) | <= 0.4% | VDD 0.22%, VSS 0.26% | r06 |
 | Core clock at SS, partition routed and extracted, r06 before its ECO (sign-off) | setup >= 0 | -40.5 ps, 8 endpoints; hold at FF -3.7 ps, 12 endpoints | r06 |
