@@ -110,10 +110,15 @@ What is left:
   429 ps at ``u_part2``'s pin in the middle pass, whose feed buffer the last
   pass added.
 
+Our gate-level scan shift through all 76 chains (``make scan-top``), entered
+through the TAP's SCAN instruction, passes on this global-route database with
+the routed r06 partition: 33,488 scan flops traced, 15,560 bits checked and
+0 wrong.
+
 What was not run
 ----------------
 
 The top was not routed in detail, so there is no sign-off run, no layout
 picture and no DRC, LVS or IR figure for it. The slew figures of the last
 pass were not read. The flat timing, shift skew and scan shift checks were
-not run on this top.
+not run on this top. The scan shift ran on its global-route netlist, not a routed one.

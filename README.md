@@ -55,7 +55,7 @@ figure and reason.
 | Partition cells (estimate 25,000) | ceiling 50,000 | 46,251 placed | r01 |
 | Top cells of its own (estimate 14,000) | ceiling 28,000 | 20,149 placed | r03 |
 | SRAMs | 36 | 36 (8 per partition, 4 in the top) | RTL |
-| Scan chains | <= 500 flops, one shift group each | partition: 17 chains of at most 437, shifted through on the routed netlist (r06, 0 wrong bits); top: 8 chains of at most 478 (3,824 scan flops since the fill buffer's tail register, r07), all 76 shifted through from the TAP in gate-level simulation on r05's repaired top with the r02 partition | `make scan-part`, `make scan-top`, r05, r06, r07 |
+| Scan chains | <= 500 flops, one shift group each | partition: 17 chains of at most 437, shifted through on the routed netlist (r06, 0 wrong bits); top: 8 chains of at most 478 (3,824 scan flops since the fill buffer's tail register, r07), all 76 shifted through from the TAP in gate-level simulation on r07's top at global route with the routed r06 partition (33,488 scan flops, 0 wrong bits) | `make scan-part`, `make scan-top`, r05, r06, r07 |
 | Partition DRC, LVS, routing | clean | 87 DRC markers, 122 LVS shorts, 1,861 router markers (unfinished route) | r02 |
 | Static IR, partition share at workload power, r06 route (sign-off, SRAM power estimated) | <= 0.4% | VDD 0.22%, VSS 0.26% | r06 |
 | Core clock at SS, partition routed and extracted, r06 before its ECO (sign-off) | setup >= 0 | -40.5 ps, 8 endpoints; hold at FF -3.7 ps, 12 endpoints | r06 |
@@ -64,7 +64,7 @@ figure and reason.
 | Static IR in shift, 50% flop toggle, bumps to partition cells | < 3% per rail | 1.17% / 1.20% (estimate: top at global route, r07; r06 partition routed) | `make shift-ir` |
 | Static IR at 1.25 times the workload, bumps to partition cells | < 3% per rail | 2.15% / 2.25% (estimate: top at global route, r07; r06 partition routed, its own share 0.28% / 0.32%) | `make flat-ir` |
 | Flat timing across the hierarchy, every mode, SS and FF | slack >= 0 | fails: func setup -256 ps at SS on the top's global route estimate | `make flat-timing` |
-| Scan shift through all 76 chains, through the TAP | every bit | 33,236 scan flops, 0 wrong (top after repair, r02 partition) | `make scan-top` |
+| Scan shift through all 76 chains, through the TAP | every bit | 33,488 scan flops, 0 wrong (top at global route, r07; r06 partition routed) | `make scan-top` |
 | Core clock at SS, top routed and extracted (sign-off) | setup >= 0 | -234 ps, 184 endpoints (r02 partition views) | r05 |
 | Hold, top, func FF / shift SS / capture SS (sign-off) | >= 0 | -28 ps / -1.09 ns / -361 ps | r05 |
 | Top LVS, routing | clean | 1 short; 2 router markers | r05 |
