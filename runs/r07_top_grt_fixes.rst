@@ -119,6 +119,8 @@ What was not run
 ----------------
 
 The top was not routed in detail, so there is no sign-off run, no layout
-picture and no DRC, LVS or IR figure for it. The slew figures of the last
-pass were not read. The flat timing, shift skew and scan shift checks were
-not run on this top. The scan shift ran on its global-route netlist, not a routed one.
+picture and no DRC, LVS or sign-off IR figure for it. Our own IR checks ran
+on this database with wires estimated from placement (see r06). The slew
+figures of the last pass were not read. The flat timing and shift skew
+checks were not run on this top, and the scan shift ran on its global-route
+netlist, not a routed one.
