@@ -44,8 +44,6 @@ figure and reason.
 | Core clock at SS, partition routed and extracted (sign-off) | setup >= 0 | +4.3 ps | r02 |
 | Hold, partition, func at FF (sign-off) | >= 0 | -20.8 ps, 54 endpoints | r02 |
 | Hold, partition, shift at SS and FF (sign-off) | >= 0 | +30.4 and +6.0 ps | r02 |
-| Skew within the partition's shift group | < 100 ps | 139 ps | r02 |
-| Static IR, partition share at workload power | <= 0.4% | 0.97% (VSS) | r02 |
 | Core clock at SS, top placed (ideal clocks, partition views) | 943 ps | +44.4 ps | r03 |
 | SLVT share, top | <= 32% of cells | 18.5% | r03 |
 | Floorplan: partitions in a row, channels under 10 um | 6 um channels | met, checked | r03 |
@@ -57,9 +55,9 @@ figure and reason.
 | SRAMs | 36 | 36 (8 per partition, 4 in the top) | RTL |
 | Scan chains | <= 500 flops, one shift group each | partition: 17 chains of at most 437, shifted through on the routed netlist (r06, 0 wrong bits); top: 8 chains of at most 478 (3,824 scan flops since the fill buffer's tail register, r07), all 76 shifted through from the TAP in gate-level simulation on r07's top at global route with the routed r06 partition (33,488 scan flops, 0 wrong bits) | `make scan-part`, `make scan-top`, r05, r06, r07 |
 | Partition DRC, LVS, routing | clean | 87 DRC markers, 122 LVS shorts, 1,861 router markers (unfinished route) | r02 |
-| Static IR, partition share at workload power, r06 route (sign-off, SRAM power estimated) | <= 0.4% | VDD 0.22%, VSS 0.26% | r06 |
+| Static IR, partition share at workload power, r06 route (sign-off, SRAM power estimated) | <= 0.4% | VDD 0.22%, VSS 0.26% (r02: 0.90%, 0.97%) | r06 |
 | Core clock at SS, partition routed and extracted, r06 before its ECO (sign-off) | setup >= 0 | -40.5 ps, 8 endpoints; hold at FF -3.7 ps, 12 endpoints | r06 |
-| Skew within the partition's shift group, r06 route | < 100 ps | 94.3 ps at SS, 75.0 ps at FF | `make shift-skew-part`, r06 |
+| Skew within the partition's shift group, r06 route | < 100 ps | 94.3 ps at SS, 75.0 ps at FF (r02: 139 ps) | `make shift-skew-part`, r06 |
 | Partition detailed route | clean | 4 router markers, all at the SRAM pair abutment (M4 spacing) | r06 |
 | Static IR in shift, 50% flop toggle, bumps to partition cells | < 3% per rail | 1.17% / 1.20% (estimate: top at global route, r07; r06 partition routed) | `make shift-ir` |
 | Static IR at 1.25 times the workload, bumps to partition cells | < 3% per rail | 2.15% / 2.25% (estimate: top at global route, r07; r06 partition routed, its own share 0.28% / 0.32%) | `make flat-ir` |
