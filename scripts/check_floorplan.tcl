@@ -474,7 +474,7 @@ if {$group eq "NULL"} {
 }
 
 # Pin sides
-set bank_low [expr {[$core yMax] - 2 * [[[ord::get_db] findMaster $sram_master] getHeight]}]
+set bank_low [expr {[$core yMax] - 2 * [[[ord::get_db] findMaster $sram_master] getHeight] - round($bank_gap * $dbu)}]
 set misplaced {}
 array set extent {}
 foreach bterm [$block getBTerms] {

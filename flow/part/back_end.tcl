@@ -40,8 +40,11 @@ set eco_clock_slew  60
 # without the placement improver, as did a quarter on every layer. The
 # clock stays on M4 and above.
 set route_adjustment {M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.2}
-# EAC_ROUTE_ITERATIONS stops the router early, for a first look at a layout.
-set route_iterations [expr {[info exists ::env(EAC_ROUTE_ITERATIONS)] ? $::env(EAC_ROUTE_ITERATIONS) : 64}]
+# The router stops after 24 iterations. In r06 no iteration after the 7th
+# changed its 4 last markers, and the 56 more took half an hour. Markers left
+# at the end fail sign-off's routing check. EAC_ROUTE_ITERATIONS stops it
+# earlier, for a first look at a layout.
+set route_iterations [expr {[info exists ::env(EAC_ROUTE_ITERATIONS)] ? $::env(EAC_ROUTE_ITERATIONS) : 24}]
 
 # Fill
 # Plain fillers only, because decap cells placed after routing can break

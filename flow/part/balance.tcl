@@ -1,5 +1,5 @@
-# Clock subtree balancing, sourced by the tree stage and by the ECO stage with
-# the SDC read and clocks propagated. The caller sets balance_parasitics (the
+# Clock subtree balancing, sourced by the tree stage and by the global-route
+# stage with the SDC read and clocks propagated. The caller sets balance_parasitics (the
 # command that updates wire parasitics each round) and balance_prefix (the
 # name of the new buffers).
 #

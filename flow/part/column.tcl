@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
   if {$bank == 2} { set east_pair_west [$box xMin] }
 }
 set halo [expr {round($macro_halo * $dbu)}]
-set low  [expr {[$core yMax] - 2 * [[[ord::get_db] findMaster $sram_master] getHeight] + $halo}]
+set low  [expr {[$core yMax] - 2 * [[[ord::get_db] findMaster $sram_master] getHeight] - round($bank_gap * $dbu) + $halo}]
 set high [$core yMax]
 set width [expr {round(288 * $flop_area / $column_density / ($high - $low))}]
 set middle [expr {($west_pair_east + $east_pair_west) / 2}]

@@ -68,14 +68,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Subtree balance on the extracted layout
-# Routing moved the gated subtrees apart again (368 to 492 ps at global route
-# in r04), so they are balanced once more on the extracted parasitics. The new
-# nets are short and stay without parasitics.
-set balance_parasitics {}
-set balance_prefix eco_balance
-source flow/part/balance.tcl
-
 # Clock pins with a slow edge
 # A few leaf nets reach flops that placement left far from their leaf buffer,
 # around an SRAM. Their clock pins see edges several times the others', so

@@ -20,9 +20,9 @@ set column(1) [expr {$west + round(double($sram_width + $channel) / $site) * $si
 set column(3) $east
 set column(2) [expr {$west + (($east - $sram_width - $channel - $west) / $site) * $site}]
 
-# Rows: buffer 1 against the north edge, buffer 0 below it
+# Rows: buffer 1 against the north edge, buffer 0 below it, bank_gap apart
 set row(1) [expr {[$core yMax] - $sram_height}]
-set row(0) [expr {$row(1) - $sram_height}]
+set row(0) [expr {$row(1) - $sram_height - round($bank_gap * $dbu)}]
 
 # Each SRAM's bank and buffer come from its instance name.
 array unset placed

@@ -59,7 +59,7 @@ proc bus {name width} {
 # Bit i of pt_in and of pt_out share one height, so abutting partitions meet
 # straight across.
 set m6_first  [expr {[$core yMin] + round($m6_offset * $dbu)}]
-set bank_low  [expr {[$core yMax] - 2 * [[[ord::get_db] findMaster $sram_master] getHeight]}]
+set bank_low  [expr {[$core yMax] - 2 * [[[ord::get_db] findMaster $sram_master] getHeight] - round($bank_gap * $dbu)}]
 set pt_tracks [free_tracks $edge_pin_layer [expr {$bank_low + round(0.5 * $dbu)}] [expr {[$core yMax] - round(0.5 * $dbu)}] \
   $m6_first [expr {round((2 * $m6_width + $m6_spacing) * $dbu)}] [expr {round($m6_pitch * $dbu)}]]
 spread_pins [bus pt_in 288] $edge_pin_layer west $pt_tracks

@@ -22,6 +22,11 @@ set sram_master   fakeram7_128x64
 set channel_width 12.0
 set macro_halo    1.08
 set bank_orient   {0 MY 1 R0 2 MY 3 R0}
+# The two SRAMs of a bank stand this far apart. Abutting, the south SRAM's
+# read_data pins end on its north edge against the north SRAM's M4
+# obstruction, and r06's router left 4 spacing markers there. The gap is a
+# whole number of rows and M4 tracks.
+set bank_gap      2.16
 set sram_name_pattern {bank\D*(\d)\D.*buf\D*(\d)\D}
 
 # Pass-through column
