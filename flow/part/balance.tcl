@@ -25,6 +25,7 @@ proc clock_sinks {net} {
   foreach iterm [loads $net] {
     set inst [$iterm getInst]
     if {[is_buffer $inst]} {
+      if {[[$inst findITerm Y] getNet] eq "NULL"} continue
       lappend sinks {*}[clock_sinks [[$inst findITerm Y] getNet]]
     } elseif {![string match ICG* [[$inst getMaster] getName]]} {
       lappend sinks $iterm
@@ -43,7 +44,9 @@ proc subtree_roots {net} {
     if {[string match ICG* [[$inst getMaster] getName]]} {
       lappend roots [list $inst CLK GCLK 0]
     } elseif {[is_buffer $inst]} {
+      # The tree builder's dummy loads drive nothing.
       set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
       set leaf 1
       set sram 0
       foreach load [loads $output] {
