@@ -15,7 +15,7 @@ TOP_VIEWS   := $(PART)/eac_part.lef $(PART)/eac_part_slow.lib
 TOP_THREADS  := 6
 TOP_OPENROAD := OMP_NUM_THREADS=$(TOP_THREADS) openroad -exit -no_init -threads $(TOP_THREADS)
 
-.PHONY: top-synth
+.PHONY: top-stage-report top-synth
 
 $(TOP):
 	@mkdir -p $(TOP)/logs $(TOP)/reports
@@ -53,7 +53,7 @@ TOP_COMMON  := flow/libs.tcl flow/top/settings.tcl $(TOP_SDC) $(TOP_VIEWS)
 TOP_CHECKS  := flow/checks.tcl flow/top/checks.tcl flow/top/hold.tcl
 
 .PHONY: top-floorplan top-pdn top-scan top-gpl top-dpl top-place top-chains top-cts top-repair \
-        top-grt top-route top-final top-final-report top-routed-image check-chains-top-bad top-report top-image \
+        top-grt top-hold top-route top-final top-final-report top-routed-image check-chains-top-bad top-report top-image \
         top-bumps top-bumps-check early-top check-floorplan-top check-floorplan-top-bad \
         top-shift-entry top-shift-entry-bad
 
@@ -83,7 +83,23 @@ TOP_BACK := flow/top/back_end.tcl flow/top/corners.tcl $(PART)/eac_part_fast.lib
 $(eval $(call top_stage,4_1_cts,flow/top/cts.tcl,$(TOP)/3_3_chains.odb,$(TOP_BACK) $(TOP_CHECKS) flow/top/scan_group.tcl flow/top/latency.tcl))
 $(eval $(call top_stage,4_2_repair,flow/top/repair.tcl,$(TOP)/4_1_cts.odb,$(TOP_BACK) $(TOP_CHECKS) flow/top/scan_group.tcl flow/top/latency.tcl))
 $(eval $(call top_stage,5_1_grt,flow/top/global_route.tcl,$(TOP)/4_2_repair.odb,$(TOP_BACK) $(TOP_CHECKS)))
-$(eval $(call top_stage,5_2_route,flow/top/detail_route.tcl,$(TOP)/5_1_grt.odb,$(TOP_BACK)))
+
+# Shift-mode hold on the global route, one session a corner
+$(TOP)/5_1_hold.odb: $(TOP)/5_1_grt.odb FORCE | $(TOP)
+	@$(STAMP) check $(TOP)/5_1_hold.stamp flow/top/test_hold.tcl $(TOP)/5_1_grt.odb $(TOP_BACK) $(TOP_CHECKS) \
+	    $(TOP_COMMON) || { \
+	  echo "eac_top: 5_1_hold"; start=$$(date +%s); \
+	  EAC_CORNER=slow EAC_HOLD_INPUT=$(TOP)/5_1_grt.odb EAC_HOLD_OUTPUT=$(TOP)/5_1_hold_slow.odb \
+	    $(TOP_OPENROAD) flow/top/test_hold.tcl > $(TOP)/logs/5_1_hold_slow.log 2>&1 \
+	    || { tail -40 $(TOP)/logs/5_1_hold_slow.log; exit 1; }; \
+	  EAC_CORNER=fast EAC_HOLD_INPUT=$(TOP)/5_1_hold_slow.odb EAC_HOLD_OUTPUT=$@ \
+	    $(TOP_OPENROAD) flow/top/test_hold.tcl > $(TOP)/logs/5_1_hold_fast.log 2>&1 \
+	    || { tail -40 $(TOP)/logs/5_1_hold_fast.log; exit 1; }; \
+	  $(STAMP) write $(TOP)/5_1_hold.stamp flow/top/test_hold.tcl $(TOP)/5_1_grt.odb $(TOP_BACK) $(TOP_CHECKS) \
+	    $(TOP_COMMON); \
+	  echo "eac_top: 5_1_hold took $$(( $$(date +%s) - start )) s"; }
+
+$(eval $(call top_stage,5_2_route,flow/top/detail_route.tcl,$(TOP)/5_1_hold.odb,$(TOP_BACK)))
 $(eval $(call top_stage,6_final,flow/top/final.tcl,$(TOP)/5_2_route.odb,$(TOP_BACK)))
 
 top-floorplan: $(TOP)/2_1_floorplan.odb
@@ -95,6 +111,7 @@ top-chains: $(TOP)/3_3_chains.odb
 top-cts: $(TOP)/4_1_cts.odb
 top-repair: $(TOP)/4_2_repair.odb
 top-grt: $(TOP)/5_1_grt.odb
+top-hold: $(TOP)/5_1_hold.odb
 top-route: $(TOP)/5_2_route.odb
 top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
 
@@ -128,6 +145,19 @@ top-final-report: $(TOP)/6_final.odb
 	    > $(TOP)/logs/6_report_$${mode}_$$corner.log 2>&1 \
 	    || { tail -40 $(TOP)/logs/6_report_$${mode}_$$corner.log; exit 1; }; \
 	done; done; cat $(TOP)/reports/final_*_slow.txt $(TOP)/reports/final_*_fast.txt
+
+# Timing of an earlier stage's database (REPORT_STAGE) in the same way, on
+# routing or placement estimates, six sessions side by side
+REPORT_STAGE ?= 5_1_grt
+
+top-stage-report:
+	@test -f $(TOP)/$(REPORT_STAGE).odb || { echo "eac_top: no $(REPORT_STAGE) database"; exit 1; }
+	@for corner in slow fast; do for mode in func shift capture; do \
+	  EAC_STAGE=$(REPORT_STAGE) EAC_CORNER=$$corner EAC_MODE=$$mode OMP_NUM_THREADS=1 \
+	    openroad -exit -no_init -threads 1 flow/top/final_report.tcl \
+	    > $(TOP)/logs/report_$(REPORT_STAGE)_$${mode}_$$corner.log 2>&1 & \
+	done; done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	cat $(TOP)/reports/$(REPORT_STAGE)_*_slow.txt $(TOP)/reports/$(REPORT_STAGE)_*_fast.txt; exit $$status
 
 # Layout picture of the routed top
 top-routed-image: $(TOP)/6_final.odb

@@ -267,20 +267,33 @@ if {$design eq "eac_top"} {
       [expr {100 * $spine_utilization}] [expr {100 * $measured}] [expr {100 * $spine_utilization_max}]]
 
   # Pin sides: pass-through west and east, everything else south, in the
-  # order AXI, pixel, then register port, JTAG and scan at the east end
+  # order AXI, pixel, then register port, JTAG and the top's scan chains at
+  # the east end; each partition's scan pins under that partition
   set east_start [expr {[$die xMax] - round(($core_margin + $east_width) * $dbu)}]
+  array set part_span {}
+  foreach part $parts {
+    regexp $part_name_pattern [$part getName] -> index
+    set part_span($index) [list [[$part getBBox] xMin] [[$part getBBox] xMax]]
+  }
   set misplaced {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} continue
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    switch -glob -- $name {
-      pt_in*  { set ok [expr {[$box xMin] == [$die xMin]}] }
-      pt_out* { set ok [expr {[$box xMax] == [$die xMax]}] }
-      m_axi_* -
-      pix_*   { set ok [expr {[$box yMin] == [$die yMin] && $x < $east_start}] }
-      default { set ok [expr {[$box yMin] == [$die yMin] && $x >= $east_start}] }
+    set scan_bit -1
+    regexp {^scan_(?:in|out)\[(\d+)\]$} $name -> scan_bit
+    if {$scan_bit >= 0 && $scan_bit < 17 * [array size part_span]} {
+      lassign $part_span([expr {$scan_bit / 17}]) span_west span_east
+      set ok [expr {[$box yMin] == [$die yMin] && $x >= $span_west && $x <= $span_east}]
+    } else {
+      switch -glob -- $name {
+        pt_in*  { set ok [expr {[$box xMin] == [$die xMin]}] }
+        pt_out* { set ok [expr {[$box xMax] == [$die xMax]}] }
+        m_axi_* -
+        pix_*   { set ok [expr {[$box yMin] == [$die yMin] && $x < $east_start}] }
+        default { set ok [expr {[$box yMin] == [$die yMin] && $x >= $east_start}] }
+      }
     }
     if {[string match m_axi_* $name]} { lappend axi_x $x }
     if {[string match pix_* $name]} { lappend pix_x $x }

@@ -38,6 +38,7 @@ proc spread_south {names low high} {
   if {$count > [llength $tracks]} {
     error "pins: $count pins for [llength $tracks] tracks between $low and $high um"
   }
+  lappend ::taken [list $low $high]
   set step [expr {double([llength $tracks]) / $count}]
   set width [expr {double([[[ord::get_db_tech] findLayer $south_pin_layer] getWidth]) / $dbu}]
   for {set i 0} {$i < $count} {incr i} {
@@ -46,6 +47,35 @@ proc spread_south {names low high} {
       -location [list $x [expr {$pin_length / 2}]] -pin_size [list $width $pin_length] -placed_status
   }
 }
+
+# Start of the stretch of a width nearest to a centre that no placed group
+# of south pins overlaps, one um clear of each
+proc free_stretch {centre width} {
+  set best ""
+  set candidates [list [expr {$centre - $width / 2}]]
+  foreach interval $::taken {
+    lassign $interval low high
+    lappend candidates [expr {$high + 1}] [expr {$low - 1 - $width}]
+  }
+  foreach start $candidates {
+    if {$start < $::core_margin || $start + $width > double([$::die xMax]) / $::dbu - $::core_margin} continue
+    set clear 1
+    foreach interval $::taken {
+      lassign $interval low high
+      if {$start < $high + 1 && $start + $width > $low - 1} {
+        set clear 0
+      }
+    }
+    if {$clear && ($best eq "" || abs($start + $width / 2 - $centre) < abs($best + $width / 2 - $centre))} {
+      set best $start
+    }
+  }
+  if {$best eq ""} {
+    error "pins: no free stretch of $width um near $centre um"
+  }
+  return $best
+}
+set taken {}
 
 # Pass-through bus
 # Each top pin takes the height of the partition pin it faces.
@@ -73,8 +103,8 @@ foreach {port partition edge} [list pt_in $west_part west pt_out $east_part east
 # The AXI pins sit under the staging pair, read data split as the SRAMs split
 # it (texels 0 to 3 in the west SRAM), with the read address channel west of
 # it and the read response in the middle. The pixel port sits under the line
-# buffers, and the register port, the clocks, the resets, JTAG and scan at
-# the east end.
+# buffers, and the register port, the clocks, the resets, JTAG and the top's
+# own scan chains at the east end.
 proc sram_span {pattern} {
   global block
   foreach inst [$block getInsts] {
@@ -102,8 +132,31 @@ spread_south [bus m_axi_rdata 128 128] [expr {$centre + 3}] $right_east
 spread_south [concat pix_valid pix_ready [bus pix_tag 10] [bus pix_data 120]] $line_west $line_east
 spread_south [concat clk rst_n reg_clk reg_rst_n reg_req reg_we [bus reg_addr 12] [bus reg_wdata 32] \
   reg_ack [bus reg_rdata 32]] [expr {$east_start + 1}] [expr {$east_start + 0.45 * $east_width}]
-spread_south [concat tck trst_n tms tdi tdo scan_en [bus scan_in 76] [bus scan_out 76]] \
+spread_south [concat tck trst_n tms tdi tdo scan_en [bus scan_in 8 68] [bus scan_out 8 68]] \
   [expr {$east_start + 0.5 * $east_width}] [expr {$east_start + $east_width - 1}]
+
+# Partition scan pins
+# Each partition's 17 scan inputs and outputs sit below its own scan pins,
+# in the nearest stretch the other ports leave free. From the east end,
+# u_part0's scan inputs crossed 600 um of spine in the 1 ns that shift leaves
+# between the top's group and u_part0's (-388 ps in r07), and its lockup
+# latches' outputs the same distance in the half period that capture leaves
+# (-643 ps).
+set scan_stretch 20.0
+foreach {- inst} [concat {*}$placed_parts] {
+  regexp $part_name_pattern [$inst getName] -> index
+  set xs {}
+  foreach iterm [$inst getITerms] {
+    if {[string match scan_in* [[$iterm getMTerm] getName]] || [string match scan_out* [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      lappend xs [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    }
+  }
+  set centre [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set low [free_stretch $centre $scan_stretch]
+  spread_south [concat [bus scan_in 17 [expr {17 * $index}]] [bus scan_out 17 [expr {17 * $index}]]] \
+    $low [expr {$low + $scan_stretch}]
+}
 
 # Every port must have a place by now.
 foreach bterm [$block getBTerms] {
