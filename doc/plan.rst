@@ -668,7 +668,10 @@ Partition floorplan
 The partition is 1.6:1 with its long side east-west, sized for 54%
 utilization of cells, taps and macros over the core. The eight bank SRAMs
 (16.7 x 21.6 um each) sit along the north edge in two rows of four, each
-bank's two buffers stacked, in a block about 44 um tall. Banks 0 and 1 face
+bank's two buffers stacked 2.16 um apart, in a block about 45 um tall. The
+gap is two rows, because abutted SRAMs put the lower one's ``read_data``
+pins against the upper one's M4 obstruction, where the router left spacing
+errors. Banks 0 and 1 face
 each other across a west pin channel and banks 2 and 3 across an east one,
 because the macros' pins are all on one edge. The gather crossbar sits just
 south of the bank block between the two channel mouths. The datapath fills the
@@ -692,7 +695,9 @@ The south spine holds the top's logic and its four 256x128 SRAMs. Turned R90
 the SRAMs lie along the spine and keep it about 35 um tall. Tile fetch and the
 staging pair are at the spine's centre below the AXI pins, the output unit and
 line buffers beside them below the pixel pins, and the register port, TAP and
-test clocks at the east end. The fill bus leaves a shared two-entry beat
+test clocks at the east end, with the top's own scan pins. Each partition's
+scan pins sit on the south edge below that partition, so that the connections
+into and out of the earlier shift groups stay short. The fill bus leaves a shared two-entry beat
 buffer at the spine's centre, and each partition's ray port is driven straight
 from the stepper's register for that partition. The partition's port budget
 leaves the top half a period for these wires, so no register is needed at each
@@ -702,7 +707,10 @@ fill streamer is a register, because joined combinationally the four readies
 ran across the spine into the streamer and its staging SRAMs and missed setup
 by 234 ps at SS. The group multiplexers stay at the east end, and each
 partition's clock reaches it through a chain of tree buffers, delayed so that
-all four clock pins arrive together. The top routes on
+all four clock pins arrive together. The tree builder starts ``clk`` at each
+multiplexer at its own time, so the test input of each multiplexer is delayed
+by the same amount. Below the taps every group then sees the tree of func, and
+in capture the partitions and the top are aligned as they are in func. The top routes on
 M1 to M7, and M8 and M9 carry power only.
 
 

@@ -17,7 +17,8 @@ PART_STAGES := 6_final 5_3_eco 5_2_route 5_1_grt 4_2_repair 4_1_cts 3_3_chains 3
 PART_LATEST ?= $(firstword $(wildcard $(PART_STAGES:%=build/eac_part/%.odb)))
 SCAN_STAGES := $(filter-out 3_2_dpl,$(PART_STAGES))
 SCAN_LATEST ?= $(firstword $(wildcard $(SCAN_STAGES:%=build/eac_part/%.odb)))
-TOP_LATEST  ?= $(firstword $(wildcard $(PART_STAGES:%=build/eac_top/%.odb)))
+TOP_STAGES  := 6_final 5_2_route 5_1_hold 5_1_grt 4_2_repair 4_1_cts 3_3_chains 3_2_dpl
+TOP_LATEST  ?= $(firstword $(wildcard $(TOP_STAGES:%=build/eac_top/%.odb)))
 
 # Four-state reset check (Icarus)
 fourstate: fourstate-part fourstate-top

@@ -384,6 +384,67 @@ set register_target [expr {$core_mean - [merge_arrival u_top_mux] + [merge_arriv
 delay_root u_test_clocks/u_top_reg_mux/u_merge [kind_pins {{register flop} {register gated flop}}] \
   $register_target register_clock_delay
 
+# Test inputs of the clock multiplexers
+# The tree builder balances the partition pins in func by starting clk at
+# each mode multiplexer at its own time (95 to 376 ps at SS in r08), while
+# tap 2 reaches every multiplexer at once. In capture the partition pins then
+# spread over 285 ps against the top's flops (hold -288 ps at SS). Each test
+# input is therefore delayed by its func input's lead over the latest one,
+# so that below the taps every group sees the clock tree of func. The
+# register multiplexer gets the top multiplexer's delay, because the
+# register tree is aligned to the core tree below them.
+proc input_arrival {pin} {
+  estimate_parasitics -placement
+  get_property [sta::find_pin $pin] arrival_max_rise
+}
+set mode_muxes {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_test_clocks/(gen_part.*u_mode_mux)/u_gate0$} [$inst getName] -> mux]} {
+    dict set mode_muxes $mux {}
+  }
+}
+if {[dict size $mode_muxes] != 4} {
+  error "cts: [dict size $mode_muxes] partition mode multiplexers, not 4"
+}
+dict set mode_muxes u_top_mux {}
+dict for {mux -} $mode_muxes {
+  dict set mode_muxes $mux [input_arrival u_test_clocks/$mux/u_gate0/A]
+}
+# In func the shift multiplexers pass tap 2 already, so the test inputs
+# carry tck's arrival through the line without the capture SDC, whose port
+# budgets could not replace func's in this session.
+set lags {}
+dict for {mux func_arrival} $mode_muxes {
+  dict set lags $mux [expr {[input_arrival u_test_clocks/$mux/u_gate1/A] - $func_arrival}]
+}
+set latest [tcl::mathfunc::max {*}[dict values $lags]]
+set test_delay {}
+dict for {mux lag} $lags {
+  dict set test_delay $mux [expr {$latest - $lag}]
+}
+dict set test_delay u_top_reg_mux [dict get $test_delay u_top_mux]
+dict for {mux delay} $test_delay {
+  puts [format "cts: %s test input %.1f ps behind its func input's lead" $mux $delay]
+  if {$delay < $delay_min_gap} continue
+  # The test input shares tap 2's net with other multiplexers, so it gets a
+  # net of its own first. The tap nets are held for the tree builder only.
+  set pin u_test_clocks/$mux/u_gate1/A
+  set iterm [[$block findInst u_test_clocks/$mux/u_gate1] findITerm A]
+  set feed [$iterm getNet]
+  $feed setDoNotTouch 0
+  set location [lmap value [[$iterm getInst] getLocation] {expr {double($value) / $dbu}}]
+  set name [regsub -all {\W+} $mux _]_test_feed
+  set target [expr {[input_arrival $pin] + $delay}]
+  insert_buffer -buffer_cell $delay_buffer -load_pins [list $pin] -location $location \
+    -buffer_name $name -net_name ${name}_net
+  if {[dict exists $line_before [$feed getName]]} {
+    $feed setDoNotTouch 1
+  }
+  set buffer [driver_of [$iterm getNet]]
+  delay_root [$buffer getName] [list [sta::find_pin $pin]] $target [regsub -all {\W+} $mux _]_test_delay
+  $buffer setDoNotTouch 1
+}
+
 # Legalization
 detailed_placement
 check_placement -verbose

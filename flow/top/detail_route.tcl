@@ -5,9 +5,9 @@ source flow/top/back_end.tcl
 
 read_kit_liberty
 read_liberty $part_views/eac_part_slow.lib
-read_db $build/5_1_grt.odb
+read_db $build/5_1_hold.odb
 if {![grt::have_routes]} {
-  error "detail_route: 5_1_grt.odb has no global routes"
+  error "detail_route: 5_1_hold.odb has no global routes"
 }
 
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer

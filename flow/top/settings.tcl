@@ -25,8 +25,11 @@ set part_halo         1.08
 # A column of rows at each end of the partition row holds the pass-through
 # port buffers, since the partitions fill the band from channel to channel.
 # It is a multiple of 0.432 um, so the partitions' south pins stay on the
-# M5 tracks.
-set port_column       4.32
+# M5 tracks. The west column also holds the hold buffers of pt_in, which
+# needs about 50 ps more at FF to meet u_part0's pass-through flops, since
+# the port budget and the partition share only the clock port and the
+# derates take the rest. At 4.32 um 261 of them found no place (r08).
+set port_column       8.64
 
 # Spine SRAMs
 # Upright, flush with the south edge of the core, in two facing pairs: the
