@@ -31,39 +31,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Subtree balance on the routed estimates
-# On placement wires the tree stage left the gated flops within 77 ps, but on
-# global-route parasitics they spread over 92 ps (419 to 511 ps in r06), and
-# the skew lost the worst setup path. r06 balanced again on the extracted
-# layout in its ECO, where 903 buffers took 2,789 endpoints into hold and
-# 7,778 nets had to be routed again. Here the balance comes ahead of the
-# repair, so hold and setup are repaired once and routed in full.
-global_route -start_incremental
-# The legalizer must be set up before a buffer can be inserted under the
-# incremental route; every cell is locked, so nothing moves.
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-set balance_parasitics {estimate_parasitics -global_routing}
-set balance_prefix route_balance
-source flow/part/balance.tcl
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-
 # Repair on routed estimates, and the changed nets routed again
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt
 check_placement -verbose
