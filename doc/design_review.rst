@@ -242,3 +242,46 @@ that motivated each one.
        arrival less the partition's insertion delay.
      - the top's clock tree stage (pins within 31 ps) and its timing at global
        route in every mode (r07)
+   * - D6
+     - The tree builder starts ``clk`` at each group multiplexer at its own
+       time, 95 to 376 ps apart at SS, while ``tck`` reaches the test inputs
+       together. In capture the four partition clock pins then spread by
+       285 ps against the top's flops, and hold across the spine missed by up
+       to 288 ps at global route (r08 probe on the r07 floorplan).
+     - serious
+     - After the tree, each multiplexer's test input gets a delay equal to
+       the lead of its functional input, measured in the func constraints
+       (``u_part0`` 0, ``u_part1`` 94, ``u_part2`` 189, ``u_part3`` 282 and
+       the top's two multiplexers 296 ps), so below the taps every group sees
+       the func tree.
+     - the top's clock tree stage and its timing in capture at global route
+       and after routing (r09)
+   * - D7
+     - With all 76 scan pins at the east end, the chains of ``u_part0`` and
+       ``u_part1`` ran the length of the spine to their pins, and shift setup
+       at SS missed by 388 ps on those wires and their lockup latches (r07).
+     - serious
+     - Each partition's 17 ``scan_in`` and 17 ``scan_out`` pins sit on the
+       south edge under that partition; the top's own 16 stay at the east
+       end. Shift setup at SS read +322 ps at global route afterwards.
+     - floorplan check of the top (pin sides); shift timing at global route
+       and after routing (r09)
+   * - D8
+     - The pass-through inputs need about 50 ps more delay at FF into
+       ``u_part0``; the 261 hold buffers did not fit the 4.32 um column
+       kept free beside the west ports, and legalization failed (DPL-0036).
+     - minor
+     - The west port column is 8.64 um wide, and the nets from the
+       ``pt_in`` port buffers to ``u_part0`` stay free for hold buffers,
+       which a shift-mode hold stage at each corner adds before detailed
+       route.
+     - the top's hold stage (``5_1_hold``) and its timing at FF after
+       routing (r09)
+   * - D9
+     - The two SRAMs of a bank, abutted, put the lower one's ``read_data``
+       pins against the upper one's M4 obstruction: 4 router markers, all M4
+       spacing, where no other rule failed (r06).
+     - minor
+     - The bank's two SRAMs stand 2.16 um (two rows) apart; the floorplan
+       check measures the gap.
+     - floorplan check; the partition's detailed route (r08)

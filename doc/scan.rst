@@ -21,6 +21,11 @@ top              8                       2 ns       ``scan_in/out[75:68]``
 ``u_part3``      17                      4 ns       ``scan_in/out[67:51]``
 ================ ======================= ========== ===============================
 
+Each partition's 17 ``scan_in`` and 17 ``scan_out`` pins lie on the die's
+south edge under that partition, so its chains reach the top's boundary by
+a short wire; the top's own 16 scan pins lie at the east end, beside the
+test clocks and the TAP.
+
 The TAP's own flops run on ``tck`` itself and belong to no chain and no
 group. The skew limit of 100 ps applies to the scan flops of each group,
 which is what ``make shift-skew-part`` and ``make shift-skew-top`` measure;

@@ -84,17 +84,22 @@ $(eval $(call top_stage,4_1_cts,flow/top/cts.tcl,$(TOP)/3_3_chains.odb,$(TOP_BAC
 $(eval $(call top_stage,4_2_repair,flow/top/repair.tcl,$(TOP)/4_1_cts.odb,$(TOP_BACK) $(TOP_CHECKS) flow/top/scan_group.tcl flow/top/latency.tcl))
 $(eval $(call top_stage,5_1_grt,flow/top/global_route.tcl,$(TOP)/4_2_repair.odb,$(TOP_BACK) $(TOP_CHECKS)))
 
-# Shift-mode hold on the global route, one session a corner
+# Test-mode hold on the global route: shift, then capture, one session a
+# mode and corner, each reading the one before
+TOP_HOLD_STEPS := shift_slow shift_fast capture_slow capture_fast
+
 $(TOP)/5_1_hold.odb: $(TOP)/5_1_grt.odb FORCE | $(TOP)
 	@$(STAMP) check $(TOP)/5_1_hold.stamp flow/top/test_hold.tcl $(TOP)/5_1_grt.odb $(TOP_BACK) $(TOP_CHECKS) \
 	    $(TOP_COMMON) || { \
-	  echo "eac_top: 5_1_hold"; start=$$(date +%s); \
-	  EAC_CORNER=slow EAC_HOLD_INPUT=$(TOP)/5_1_grt.odb EAC_HOLD_OUTPUT=$(TOP)/5_1_hold_slow.odb \
-	    $(TOP_OPENROAD) flow/top/test_hold.tcl > $(TOP)/logs/5_1_hold_slow.log 2>&1 \
-	    || { tail -40 $(TOP)/logs/5_1_hold_slow.log; exit 1; }; \
-	  EAC_CORNER=fast EAC_HOLD_INPUT=$(TOP)/5_1_hold_slow.odb EAC_HOLD_OUTPUT=$@ \
-	    $(TOP_OPENROAD) flow/top/test_hold.tcl > $(TOP)/logs/5_1_hold_fast.log 2>&1 \
-	    || { tail -40 $(TOP)/logs/5_1_hold_fast.log; exit 1; }; \
+	  echo "eac_top: 5_1_hold"; start=$$(date +%s); input=$(TOP)/5_1_grt.odb; \
+	  for step in $(TOP_HOLD_STEPS); do \
+	    output=$(TOP)/5_1_hold_$$step.odb; \
+	    EAC_HOLD_MODE=$${step%_*} EAC_CORNER=$${step#*_} EAC_HOLD_INPUT=$$input EAC_HOLD_OUTPUT=$$output \
+	      $(TOP_OPENROAD) flow/top/test_hold.tcl > $(TOP)/logs/5_1_hold_$$step.log 2>&1 \
+	      || { tail -40 $(TOP)/logs/5_1_hold_$$step.log; exit 1; }; \
+	    input=$$output; \
+	  done; \
+	  cp $$input $@; \
 	  $(STAMP) write $(TOP)/5_1_hold.stamp flow/top/test_hold.tcl $(TOP)/5_1_grt.odb $(TOP_BACK) $(TOP_CHECKS) \
 	    $(TOP_COMMON); \
 	  echo "eac_top: 5_1_hold took $$(( $$(date +%s) - start )) s"; }

@@ -1,10 +1,17 @@
-# eac_top hold repair in shift mode on the global route, ahead of detailed
-# routing, at one corner (EAC_CORNER) from EAC_HOLD_INPUT to EAC_HOLD_OUTPUT.
-# The scan links from the top's scan_in pins and between the core and
+# eac_top hold repair in a test mode on the global route, ahead of detailed
+# routing, in one mode (EAC_HOLD_MODE: shift or capture) at one corner
+# (EAC_CORNER), from EAC_HOLD_INPUT to EAC_HOLD_OUTPUT.
+# Shift: the scan links from the top's scan_in pins and between the core and
 # register trees are timed only in shift, where func's repair never sees them
-# (hold -117 ps at SS in r08's first global route). Each corner has a session
-# of its own, since with both loaded the shift mode's generated taps took
-# the wrong corner's delays (setup -928 ps against +322 ps alone).
+# (hold -117 ps at SS in r08's first global route).
+# Capture: the core and register trees run on one tap, each behind its own
+# multiplexer and about 1 ns of test delay, so the crossings between them
+# and the scan links near them miss hold by up to 152 ps at SS (r09's first
+# global route), mostly from the derates on those unshared clock paths. In
+# func the crossings have no hold check, so only capture repairs them.
+# Each corner has a session of its own, since with both loaded the shift
+# mode's generated taps took the wrong corner's delays (setup -928 ps against
+# +322 ps alone).
 source flow/libs.tcl
 source flow/top/settings.tcl
 source flow/top/back_end.tcl
@@ -13,6 +20,10 @@ source flow/top/checks.tcl
 source flow/top/hold.tcl
 
 set corner $::env(EAC_CORNER)
+set mode $::env(EAC_HOLD_MODE)
+if {$mode ni {shift capture}} {
+  error "test_hold: no hold repair in mode $mode"
+}
 read_kit_liberty [dict get {slow SS fast FF} $corner]
 read_liberty $part_views/eac_part_$corner.lib
 read_db $::env(EAC_HOLD_INPUT)
@@ -20,8 +31,22 @@ if {![grt::have_routes]} {
   error "test_hold: $::env(EAC_HOLD_INPUT) has no global routes"
 }
 set ::clock_tree_built 1
-read_sdc constraints/eac_top_shift.sdc
+read_sdc constraints/eac_top_$mode.sdc
 set_propagated_clock [all_clocks]
+if {$mode eq "capture"} {
+  # Port paths are left to func's repair: buffers on them here cost func
+  # setup (pix_ready into the line buffer SRAMs read -93.5 ps at SS after a
+  # capture repair that included them, against -16.3 ps before). These
+  # exceptions serve this repair only; sign-off times the ports in capture.
+  # The register port keeps its repair: its func budget is on reg_clk, with
+  # half the period to spare, and in capture its flops clock about 50 ps
+  # after the group's mean (reg_wdata hold -50.7 ps at SS without it).
+  proc core_ports {ports} {
+    lmap port $ports {expr {[string match reg_* [get_full_name $port]] ? [continue] : $port}}
+  }
+  set_false_path -hold -from [core_ports [all_inputs -no_clocks]]
+  set_false_path -hold -to [core_ports [all_outputs]]
+}
 
 set_kit_rc
 apply_dont_use
@@ -38,7 +63,7 @@ report_tns -min
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_hold.rpt
+global_route -end_incremental -congestion_report_file $build/reports/congestion_hold_${mode}_$corner.rpt
 check_placement -verbose
 
 estimate_parasitics -global_routing

@@ -105,7 +105,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's tests, the unit benches, `signoff run --only
-lock,design,bench` on both levels, the partition's flow through global
+lock,design,bench,coverage,mutants` on both levels, the partition's flow through global
 placement, `signoff run --early` on the placed partition, and the floorplan
 and scan rule check, the top's synthesis with `signoff run --early` on its
 netlist, and the project's own checks (four-state reset check, SLVT share,
