@@ -80,7 +80,14 @@ $(eval $(call part_stage,4_2_repair,flow/part/repair.tcl,$(PART)/4_1_cts.odb,$(P
 $(eval $(call part_stage,5_1_grt,flow/part/global_route.tcl,$(PART)/4_2_repair.odb,$(PART_BACK)))
 $(eval $(call part_stage,5_2_route,flow/part/detail_route.tcl,$(PART)/5_1_grt.odb,$(PART_BACK)))
 $(eval $(call part_stage,5_3_eco,flow/part/eco.tcl,$(PART)/5_2_route.odb,$(PART_BACK) flow/checks.tcl))
-$(eval $(call part_stage,6_final,flow/part/final.tcl,$(PART)/5_3_eco.odb,$(PART_BACK)))
+# The final stage takes the detailed route as it is. The ECO stage (make
+# part-eco, then PART_FINAL_FROM=5_3_eco) has not yet converged: in r06 its
+# incremental global route did not finish, and in r08 its detailed route
+# read over a million markers in its first iteration after 1,846 hold
+# buffers had been added.
+PART_FINAL_FROM ?= 5_2_route
+export EAC_FINAL_FROM := $(PART_FINAL_FROM)
+$(eval $(call part_stage,6_final,flow/part/final.tcl,$(PART)/$(PART_FINAL_FROM).odb,$(PART_BACK)))
 
 part-synth: $(PART)/1_synth.v
 part-floorplan: $(PART)/2_1_floorplan.odb

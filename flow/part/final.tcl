@@ -5,7 +5,8 @@ source flow/part/back_end.tcl
 source flow/part/corners.tcl
 
 read_repair_corners
-read_db $build/5_3_eco.odb
+# EAC_FINAL_FROM names the stage before this one (make's PART_FINAL_FROM).
+read_db $build/$::env(EAC_FINAL_FROM).odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 
