@@ -285,3 +285,15 @@ that motivated each one.
      - The bank's two SRAMs stand 2.16 um (two rows) apart; the floorplan
        check measures the gap.
      - floorplan check; the partition's detailed route (r08)
+   * - D10
+     - In capture the core and register trees take tap 2 through their own
+       multiplexers and about 1 ns of test delay each, so their crossings,
+       which func leaves without a hold check, and the scan links near them
+       missed hold by up to 152 ps at SS on 460 endpoints, mostly from the
+       derates on the two unshared branches (r09 at global route).
+     - serious
+     - The test-mode hold stage before detailed route repairs capture at
+       both corners after shift, leaving the core ports to func's repair,
+       since buffers there cost func setup (-93.5 ps at SS in a first try).
+     - the stage reports of r09: capture hold at SS -151.9 to -12.7 ps, func
+       setup unchanged at -16.3 ps; the routed top's sign-off is still open

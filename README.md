@@ -11,25 +11,29 @@ four-pixel words. It is built in ASAP7 at 1.06 GHz (943 ps at SS, 0.63 V,
 100 C) with staggered scan shift, hardened as `eac_part` (placed four times)
 and `eac_top`.
 
-<img src="runs/images/r06_part_routed.png" width="480" alt="eac_part routed">
+<img src="runs/images/r08_part_routed.png" width="480" alt="eac_part routed">
 
-*`eac_part` after detailed route (run r06): bank SRAMs along the north edge,
-the pass-through register column between the bank pairs.*
+*`eac_part` after detailed route (run r08): bank SRAMs in two rows of four
+along the north edge, each bank's pair 2.16 um apart, the pass-through
+register column between the bank pairs.*
 
-**Status: not signed off.** Both levels are placed at 943 ps. The partition
-had one whole sign-off run on a route stopped after two router iterations
-(r02), which fails on that route, fast-corner hold, slew, IR and shift-group
-skew. Its latest run (r06) has a lighter M5 grid with the SRAM grid halo
-moved off the rails and was routed to 4 router markers, where the two SRAMs
-of a bank abut. Part of the sign-off on that route passes IR (0.22% and
-0.26% against the 0.4% share) and our shift-group skew check gives 94 ps,
-while setup (-40.5 ps), hold (-3.7 ps), data and clock slew still fail; the
-timing ECO stage that should repair them did not finish. The top's fill ready is registered and its constant AXI bits wired,
-so its `rtl` and `crossings` checks pass, and its clock tree now holds the
-group multiplexers and feeds the partition clocks through buffers (r07, at
-global route only). Its last routed run and whole sign-off attempt (r05) are
-on older partition views. `signoff/pending` lists every open item with its
-figure and reason.
+**Status: not signed off.** The RTL is frozen (see below). The first full
+pass ran in r08 (partition) and r09 (top). The partition was routed to 0
+markers and taken to GDS; its whole sign-off run gives SIGNOFF FAIL with 22
+checks passing, among them routing, DRC, LVS, IR (0.23% and 0.25% against
+the 0.4% share), crossings, gate-level simulation and mutants. What fails is
+setup (-56.3 ps), hold (-68.6 ps at FF), slew, one capacitance, port skew
+and clock slew on two pins, and our shift-group skew check (236 ps at SS):
+all on the route as it is, since the ECO stage that should mend them on the
+extracted layout did not converge (its router read over a million markers).
+The top was taken through its clock tree, global route and a new test-mode
+hold stage, with the partitions' scan pins under each partition and the
+test clock inputs aligned to func; on global-route wires its worst figures
+are func setup -16.3 ps at SS, capture hold -12.7 ps and shift setup
++148.6 ps (r09). Its detailed route converged to 33 markers in seven
+iterations, and the stubborn-tile iteration then grew past 40 GB of memory;
+its GDS and sign-off are still open. `signoff/pending` lists every open
+item with its figure and reason.
 
 ## Targets and results
 
@@ -41,34 +45,30 @@ figure and reason.
 | Ray-to-pixel latency, no contention | <= 28 cycles | 27 | partition bench `latency` |
 | Latency with a seam crossing | <= 46 cycles | 45 | partition bench `latency` |
 | Core clock at SS, partition placed (ideal clocks) | 943 ps, WNS >= -47 ps before the tree | -18.3 ps | r01 |
-| Core clock at SS, partition routed and extracted (sign-off) | setup >= 0 | +4.3 ps | r02 |
-| Hold, partition, func at FF (sign-off) | >= 0 | -20.8 ps, 54 endpoints | r02 |
-| Hold, partition, shift at SS and FF (sign-off) | >= 0 | +30.4 and +6.0 ps | r02 |
-| Core clock at SS, top placed (ideal clocks, partition views) | 943 ps | +44.4 ps | r03 |
-| SLVT share, top | <= 32% of cells | 18.5% | r03 |
-| Floorplan: partitions in a row, channels under 10 um | 6 um channels | met, checked | r03 |
-| SLVT share, partition | <= 32% of cells | 21.9% of 58,150 cells (routed) | r06, `make slvt-part` |
+| Core clock at SS, partition routed and extracted (sign-off) | setup >= 0 | -56.3 ps, 7 of 15,568 endpoints (no ECO) | r08 |
+| Hold, partition, every mode, FF / TT / SS (sign-off) | >= 0 | -68.6 / -52.0 / -27.9 ps (no ECO) | r08 |
+| Partition data slew and capacitance (sign-off) | 0.32 ns, Liberty caps | 111 pins over at SS (worst 0.80 ns), 1 cap | r08 |
+| Partition clocks: port skew, clock slew at TT (sign-off) | 47.2 ps, 60 ps | 119.7 ps (2 registers), 158 ps (2 pins) | r08 |
+| Partition detailed route | clean | 0 markers (sign-off `routing` pass) | r08 |
+| Partition DRC and LVS (sign-off) | clean | pass (DRC deck on 40 of 198 windows; LVS traces metal and vias) | r08 |
+| Static IR, partition share at workload power (sign-off, SRAM power estimated) | <= 0.4% | VDD 0.23%, VSS 0.25% | r08 |
+| Skew within the partition's shift group | < 100 ps | 236.0 ps at SS, 144.4 ps at FF | `make shift-skew-part`, r08 |
+| SLVT share, partition | <= 32% of cells | 21.16% of 57,905 cells (routed) | `make slvt-part`, r08 |
 | Partition utilization | 54% | 55.3% | r01 |
 | Partition outline | 1.6:1, long side east-west | 1.600:1 | r01 |
-| Partition cells (estimate 25,000) | ceiling 50,000 | 46,251 placed | r01 |
+| Partition cells (estimate 25,000) | ceiling 50,000 | 44,437 after synthesis; 57,905 routed, with about 9,100 hold buffers | r08 |
 | Top cells of its own (estimate 14,000) | ceiling 28,000 | 20,149 placed | r03 |
+| SLVT share, top | <= 32% of cells | 18.5% | r03 |
+| Floorplan: partitions in a row, channels under 10 um | 6 um channels | met, checked | r03 |
 | SRAMs | 36 | 36 (8 per partition, 4 in the top) | RTL |
-| Scan chains | <= 500 flops, one shift group each | partition: 17 chains of at most 437, shifted through on the routed netlist (r06, 0 wrong bits); top: 8 chains of at most 478 (3,824 scan flops since the fill buffer's tail register, r07), all 76 shifted through from the TAP in gate-level simulation on r07's top at global route with the routed r06 partition (33,488 scan flops, 0 wrong bits) | `make scan-part`, `make scan-top`, r05, r06, r07 |
-| Partition DRC, LVS, routing | clean | 87 DRC markers, 122 LVS shorts, 1,861 router markers (unfinished route) | r02 |
-| Static IR, partition share at workload power, r06 route (sign-off, SRAM power estimated) | <= 0.4% | VDD 0.22%, VSS 0.26% (r02: 0.90%, 0.97%) | r06 |
-| Core clock at SS, partition routed and extracted, r06 before its ECO (sign-off) | setup >= 0 | -40.5 ps, 8 endpoints; hold at FF -3.7 ps, 12 endpoints | r06 |
-| Skew within the partition's shift group, r06 route | < 100 ps | 94.3 ps at SS, 75.0 ps at FF (r02: 139 ps) | `make shift-skew-part`, r06 |
-| Partition detailed route | clean | 4 router markers, all at the SRAM pair abutment (M4 spacing) | r06 |
-| Static IR in shift, 50% flop toggle, bumps to partition cells | < 3% per rail | 1.17% / 1.20% (estimate: top at global route, r07; r06 partition routed) | `make shift-ir` |
-| Static IR at 1.25 times the workload, bumps to partition cells | < 3% per rail | 2.15% / 2.25% (estimate: top at global route, r07; r06 partition routed, its own share 0.28% / 0.32%) | `make flat-ir` |
-| Flat timing across the hierarchy, every mode, SS and FF | slack >= 0 | fails: func setup -256 ps at SS on the top's global route estimate | `make flat-timing` |
-| Scan shift through all 76 chains, through the TAP | every bit | 33,488 scan flops, 0 wrong (top at global route, r07; r06 partition routed) | `make scan-top` |
-| Core clock at SS, top routed and extracted (sign-off) | setup >= 0 | -234 ps, 184 endpoints (r02 partition views) | r05 |
-| Hold, top, func FF / shift SS / capture SS (sign-off) | >= 0 | -28 ps / -1.09 ns / -361 ps | r05 |
-| Top LVS, routing | clean | 1 short; 2 router markers | r05 |
-| Top DRC (sign-off) | clean | not finished | `signoff/pending` |
-| Top crossings and RTL match (sign-off checks) | pass | pass (14 of 14 crossing items; rtl, equiv, structure on the repaired top) | r07 |
-| Core clock at SS, top at global route (own timing, estimated wires, r06 partition views before routing) | setup >= 0 | -56.7 ps; shift hold -75 ps, capture hold -312 ps, capture setup -643 ps | r07 |
+| Scan chains | <= 500 flops, one shift group each | partition: 17 chains of at most 437, shifted through on the routed netlist (r08, 0 wrong bits); top: 8 chains of at most 478, all 76 shifted through from the TAP on r07's top at global route (33,488 scan flops, 0 wrong bits) | `make scan-part`, `make scan-top`, r07, r08 |
+| Top timing at global route after test-mode hold (own, estimated wires, views of r08's repair stage) | >= 0 | func setup -16.3 ps SS; capture hold -12.7 ps SS; shift setup +148.6 ps, hold -6.4 ps | r09 |
+| Top detailed route, GDS, sign-off | clean, pass | route at 33 markers after 7 iterations, not finished | r09 |
+| Static IR in shift, 50% flop toggle, bumps to partition cells | < 3% per rail | 1.17% / 1.20% (estimate: top at global route, r07; r06 partition) | `make shift-ir` |
+| Static IR at 1.25 times the workload, bumps to partition cells | < 3% per rail | 2.15% / 2.25% (estimate: top at global route, r07; r06 partition) | `make flat-ir` |
+| Flat timing across the hierarchy, every mode, SS and FF | slack >= 0 | not run on a routed top; fails on r07's estimate | `make flat-timing` |
+| Four-state reset check | no unknown control output | pass, both levels | `make fourstate` |
+| Top crossings and RTL match (sign-off checks) | pass | pass (r07) | r07 |
 
 The cell estimates were off: at the reorder depth that full rate needs (48),
 the partition is about 1.8 times its 25,000-cell estimate and the top about
@@ -76,6 +76,19 @@ the partition is about 1.8 times its 25,000-cell estimate and the top about
 is 713.6 x 205.2 um against the first estimate of 575 x 130 um, partly because
 of the larger partition and partly because the spine SRAMs had to stand
 upright (the router finds no pin access with them turned R90).
+
+## RTL freeze
+
+The RTL is frozen at commit 27d7d80 (`rtl/` as of that commit), the RTL of
+the first full pass (r08, r09). The runs that followed it called for no RTL
+change: their misses are in the clock trees, the ECO stage and the top's
+routing. Coverage at the freeze, from the sign-off's `coverage` check in
+`make bench-part` and `make bench-top` (CI run on commit 4574885): partition
+lines 100% (606 of 606) and branches 99.1% (224 of 226), top lines 98.5%
+(1,208 of 1,226) and branches 97.4% (555 of 570), against 90% each, with no
+exclusions; CI runs coverage and mutants on both levels on every
+landing. A later RTL change needs a reason from a report, a review or a
+failing test, given in its commit and in the run record that shows it.
 
 ## Repository
 
