@@ -16,7 +16,7 @@ r05 eac_top  detailed route -195     -9,472   +0.8      0        2   148,195 die
 r06 eac_part detailed route -40.5    -97.9    -3.7      0        4   18,662 die  r06_part_grid_halo.rst
 r07 eac_top  global route   -56.7    -1,191   +7.4      0        --  --          r07_top_grt_fixes.rst
 r08 eac_part GDS, sign-off  -56.3    -244     -68.6     0        0   18,662 die  r08_part_first_pass.rst
-r09 eac_top  detailed route -16.3    -379     -12.7     0        33  --          r09_top_first_pass.rst
+r09 eac_top  test hold, GRT -16.3    -379     -12.7     0        4   --          r09_top_first_pass.rst
 === ======== ============== ======== ======== ========= ======== === =========== ===================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
