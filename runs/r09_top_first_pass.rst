@@ -132,16 +132,21 @@ Iteration      Markers Time
 8              4       0.3 min
 9              4       4 min
 10             4       0.4 min
-11 (stubborn)  running
+11 (stubborn)  4       4 min
+12 to 15       4       0.3 to 4 min
 ============== ======= =========
 
-The four markers left are M3 metal spacing. The stubborn-tile iterations
-grow the router from about 20 GB to 42.5 GB (peak 43.1 GB), against 22.6 GB
-for the whole partition route, and this one was still running when this
-record was written, so the top has no routed database, GDS or sign-off from
-this session. The route ran without ``EAC_ROUTE_ITERATIONS``, so at the
-top's default of 64 iterations; the next run should stop the router before
-the stubborn iterations or give it the machine alone.
+The four markers left are M3 metal spacing, and no iteration from the
+8th to the 16th moved them. The stubborn-tile iterations grow the router
+from about 20 GB to 42.5 GB (peak 43.1 GB), against 22.6 GB for the whole
+partition route. The route ran without ``EAC_ROUTE_ITERATIONS``, so at the
+top's default of 64 iterations, and at about 2 minutes an iteration it
+would have ended some 70 minutes later with the same four markers. It was
+stopped in iteration 16 to leave the session time for its records, so the
+top has no routed database, GDS or sign-off from this run. The next run
+should cap the router at about 12 iterations (the last marker count came
+at iteration 8), find the four M3 spacing markers in its report and mend
+them, and give the router the machine's memory alone.
 
 The partition's final views differ from those of its repair stage in the
 LEF's obstruction only by its height (107.627 um against 105.863 um of the

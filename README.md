@@ -30,10 +30,10 @@ The top was taken through its clock tree, global route and a new test-mode
 hold stage, with the partitions' scan pins under each partition and the
 test clock inputs aligned to func; on global-route wires its worst figures
 are func setup -16.3 ps at SS, capture hold -12.7 ps and shift setup
-+148.6 ps (r09). Its detailed route reached 4 markers (M3 spacing) in
-eleven iterations and was still running at this writing, its stubborn-tile
-iterations taking the router to 43 GB; the top's GDS, sign-off and its
-own checks on the route are still open. `signoff/pending` lists every open
++148.6 ps (r09). Its detailed route reached 4 markers (M3 spacing) by
+the 8th iteration and held them to the 16th, its stubborn-tile iterations
+taking the router to 43 GB, and was stopped there; the top's routed
+database, GDS, sign-off and its own checks on the route are still open. `signoff/pending` lists every open
 item with its figure and reason.
 
 ## Targets and results
@@ -64,7 +64,7 @@ item with its figure and reason.
 | SRAMs | 36 | 36 (8 per partition, 4 in the top) | RTL |
 | Scan chains | <= 500 flops, one shift group each | partition: 17 chains of at most 437, shifted through on the routed netlist (r08, 0 wrong bits); top: 8 chains of at most 478, all 76 shifted through from the TAP on r07's top at global route (33,488 scan flops, 0 wrong bits) | `make scan-part`, `make scan-top`, r07, r08 |
 | Top timing at global route after test-mode hold (own, estimated wires, views of r08's repair stage) | >= 0 | func setup -16.3 ps SS; capture hold -12.7 ps SS; shift setup +148.6 ps, hold -6.4 ps | r09 |
-| Top detailed route, GDS, sign-off | clean, pass | route at 4 markers after 11 iterations, not finished; no GDS or sign-off | r09 |
+| Top detailed route, GDS, sign-off | clean, pass | 4 M3 spacing markers from iteration 8 to 16, stopped; no GDS or sign-off | r09 |
 | Static IR in shift, 50% flop toggle, bumps to partition cells | < 3% per rail | 1.17% / 1.20% (estimate: top at global route, r07; r06 partition) | `make shift-ir` |
 | Static IR at 1.25 times the workload, bumps to partition cells | < 3% per rail | 2.15% / 2.25% (estimate: top at global route, r07; r06 partition) | `make flat-ir` |
 | Flat timing across the hierarchy, every mode, SS and FF | slack >= 0 | not run on a routed top; fails on r07's estimate | `make flat-timing` |
