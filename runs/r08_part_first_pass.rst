@@ -87,9 +87,10 @@ Sign-off
 database and GDS (19 min). Its verdict was SIGNOFF FAIL: 22 checks passed,
 and six failed, three of them only on stale rows of ``signoff/pending``
 (routing, drc and lvs pass on this layout; the rows, written for r02 and
-r06, are removed). A second run with the new rows was stopped part way, to
-leave memory for the top's router; what it had reached agreed with the
-first (slack OPEN, IR VDD 0.23% and VSS 0.25%).
+r06, are removed). A second whole run (without ``--record``, 23 min) on the same layout with
+the new rows gave SIGNOFF OPEN: 26 checks pass, slack, clocks and
+electrical are open on their rows, and the ``record`` check finds all 18
+figures within 2% of ``runs/signoff.csv`` (IR VDD 0.23% and VSS 0.25%).
 
 =========== ======== ==================================================
 Check       Result   Figure

@@ -19,7 +19,7 @@ register column between the bank pairs.*
 
 **Status: not signed off.** The RTL is frozen (see below). The first full
 pass ran in r08 (partition) and r09 (top). The partition was routed to 0
-markers and taken to GDS; its whole sign-off run gives SIGNOFF FAIL with 22
+markers and taken to GDS; its whole sign-off run gives SIGNOFF OPEN with 26
 checks passing, among them routing, DRC, LVS, IR (0.23% and 0.25% against
 the 0.4% share), crossings, gate-level simulation and mutants. What fails is
 setup (-56.3 ps), hold (-68.6 ps at FF), slew, one capacitance, port skew
