@@ -1,6 +1,9 @@
 # Sign-off of the cluster top eac_top, with four hardened eac_part instances
 include = ["signoff/eac_top.limits.toml", "signoff/eac_top.bumps.toml"]
 design = "designs/eac_top.json"
+# The top holds four routed partitions, so every tool gets three times its
+# time-out.
+patience = 3
 
 # An early look at crossings or timing may take another stage's database:
 # -D top_stage=3_3_chains.
@@ -23,8 +26,8 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
 model = ["rtl/models/fakeram_256x128.sv"]
 
-# Hardened partition; its views come from its own placed and routed run.
-# An early run may take views from elsewhere: -D part_views=FOLDER.
+# Hardened partition; its views and GDS come from its own placed and routed
+# run. A run may take them from elsewhere: -D part_views=FOLDER.
 [vars]
 part_views = "build/eac_part"
 top_stage = "6_final"
@@ -32,7 +35,7 @@ top_stage = "6_final"
 [[macro]]
 name = "eac_part"
 lef = "$part_views/eac_part.lef"
-gds = "build/eac_part/6_final.gds"
+gds = "$part_views/6_final.gds"
 lib = { slow = "$part_views/eac_part_slow.lib", typical = "$part_views/eac_part_typical.lib", fast = "$part_views/eac_part_fast.lib" }
 
 # scan_en keeps its test budget in functional mode, where test_mode holds it

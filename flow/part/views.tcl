@@ -28,5 +28,36 @@ set_propagated_clock [all_clocks]
 write_timing_model -library_name eac_part $build/eac_part_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/eac_part.lef
+  # The bloated obstruction ends at the highest shape on each layer, which
+  # left a strip along the north edge open to the top's router at one
+  # stage and used by the partition's own wires at the next. The top may
+  # route over the partition only above its layers, so every obstruction
+  # is widened to the whole outline.
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set outline [format "RECT  0 0 %g %g ;" [expr {double([$die xMax]) / $dbu}] \
+    [expr {double([$die yMax]) / $dbu}]]
+  set handle [open $build/eac_part.lef r]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set in_obs 0
+  set widened 0
+  set out {}
+  foreach line $lines {
+    if {[string trim $line] eq "OBS"} { set in_obs 1 }
+    if {$in_obs && [string trim $line] eq "END"} { set in_obs 0 }
+    if {$in_obs && [regexp {^(\s*)RECT\s} $line -> indent]} {
+      set line "$indent$outline"
+      incr widened
+    }
+    lappend out $line
+  }
+  if {$widened == 0} {
+    error "views: no obstruction in the abstract"
+  }
+  set handle [open $build/eac_part.lef w]
+  puts -nonewline $handle [join $out "\n"]
+  close $handle
+  puts "views: $widened obstructions widened to the outline"
   write_verilog $build/eac_part.v
 }
