@@ -53,7 +53,7 @@ TOP_COMMON  := flow/libs.tcl flow/top/settings.tcl $(TOP_SDC) $(TOP_VIEWS)
 TOP_CHECKS  := flow/checks.tcl flow/top/checks.tcl flow/top/hold.tcl
 
 .PHONY: top-floorplan top-pdn top-scan top-gpl top-dpl top-place top-chains top-cts top-repair \
-        top-grt top-hold top-route top-final top-final-report top-routed-image check-chains-top-bad top-report top-image \
+        top-grt top-hold top-route top-drc-repair top-final top-final-report top-routed-image check-chains-top-bad top-report top-image \
         top-bumps top-bumps-check early-top check-floorplan-top check-floorplan-top-bad \
         top-shift-entry top-shift-entry-bad
 
@@ -105,7 +105,13 @@ $(TOP)/5_1_hold.odb: $(TOP)/5_1_grt.odb FORCE | $(TOP)
 	  echo "eac_top: 5_1_hold took $$(( $$(date +%s) - start )) s"; }
 
 $(eval $(call top_stage,5_2_route,flow/top/detail_route.tcl,$(TOP)/5_1_hold.odb,$(TOP_BACK)))
-$(eval $(call top_stage,6_final,flow/top/final.tcl,$(TOP)/5_2_route.odb,$(TOP_BACK)))
+# Repair of the route's last markers, apart from the final stage until it
+# converges: in r10 its router, in a session of its own, read 632 markers
+# after its first iteration where the route it took up had 5.
+$(eval $(call top_stage,5_3_drc,flow/top/drc_repair.tcl,$(TOP)/5_2_route.odb,$(TOP_BACK)))
+TOP_FINAL_FROM ?= 5_2_route
+export EAC_TOP_FINAL_FROM := $(TOP_FINAL_FROM)
+$(eval $(call top_stage,6_final,flow/top/final.tcl,$(TOP)/$(TOP_FINAL_FROM).odb,$(TOP_BACK)))
 
 top-floorplan: $(TOP)/2_1_floorplan.odb
 top-pdn: $(TOP)/2_2_pdn.odb
@@ -118,6 +124,7 @@ top-repair: $(TOP)/4_2_repair.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-hold: $(TOP)/5_1_hold.odb
 top-route: $(TOP)/5_2_route.odb
+top-drc-repair: $(TOP)/5_3_drc.odb
 top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
 
 # GDS from the final DEF, with the kit's cells and the partition's own GDS

@@ -40,7 +40,10 @@ set hold_buffer_percent 30
 # M2 to M7 for signals, with a quarter of their tracks kept free in global
 # route, and the clock on M4 and above. M8 and M9 carry power only.
 set route_adjustment 0.25
-set route_iterations [expr {[info exists ::env(EAC_ROUTE_ITERATIONS)] ? $::env(EAC_ROUTE_ITERATIONS) : 64}]
+# Detailed route stops after 16 iterations: in run r09 the marker count
+# settled at iteration 8, and each later stubborn-tile iteration took the
+# router to twice its memory without moving a marker.
+set route_iterations [expr {[info exists ::env(EAC_ROUTE_ITERATIONS)] ? $::env(EAC_ROUTE_ITERATIONS) : 16}]
 
 # Fill
 # Plain fillers of every threshold, as in the partition

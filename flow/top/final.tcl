@@ -5,7 +5,7 @@ source flow/top/back_end.tcl
 
 read_kit_liberty
 read_liberty $part_views/eac_part_slow.lib
-read_db $build/5_2_route.odb
+read_db $build/$::env(EAC_TOP_FINAL_FROM).odb
 
 # Every empty site gets a filler of the flops' threshold.
 filler_placement $fill_cells
