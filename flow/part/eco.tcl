@@ -1,14 +1,19 @@
-# eac_part timing ECO on the routed database: hold, slew and setup repair on
-# extracted parasitics, new cells legalized around the fixed ones, and only
-# the changed nets routed again
+# eac_part timing ECO on the routed database, one round a session:
+# round 1 mends the long clock wires and the slew and capacitance misses,
+# round 2 hold and setup on the parasitics of round 1's route. New cells are
+# legalized around the fixed ones, and only the changed nets are routed
+# again. The parasitics come from an extraction in a session of its own
+# (flow/part/extract.tcl), because after extract_parasitics in the same
+# session the router read 699,398 markers in the untouched route (r11).
 source flow/libs.tcl
 source flow/part/settings.tcl
 source flow/part/back_end.tcl
 source flow/part/corners.tcl
 source flow/checks.tcl
 
+set round $::env(EAC_ECO_ROUND)
 read_repair_corners
-read_db $build/5_2_route.odb
+read_db $::env(EAC_ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc $sdc_func
 unset_case_analysis [get_ports scan_en]
@@ -17,22 +22,17 @@ set_propagated_clock [all_clocks]
 set_kit_rc
 apply_dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+set block [ord::get_db_block]
 
-# Extracted parasitics
 # The kit has one set of extraction rules, so both corners read the same file.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/reports/5_3_eco_input.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/reports/5_3_eco_input.spef
+  read_spef -corner $corner $::env(EAC_ECO_SPEF)
 }
-file delete $build/reports/5_3_eco_input.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_check_types -max_slew -max_capacitance -violators
 
-# Net signatures before the repair
-set block [ord::get_db_block]
 proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -41,117 +41,213 @@ proc net_signature {net} {
   }
   return [lsort $pins]
 }
-set before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set before [$net getName] [net_signature $net]
-}
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+
+proc start_round {} {
+  global block before masters before_locations
+  set before [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set before [$net getName] [net_signature $net]
+  }
+  set masters [dict create]
+  set before_locations [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set before_locations [$inst getName] [$inst getLocation]
+  }
+  global_route -start_incremental
+
+  # The legalizer must be set up before a buffer can be inserted, and nothing
+  # moves here, since every cell is locked.
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
 }
 
-# Repair
-global_route -start_incremental
-
-# The legalizer must be set up before a buffer can be inserted, and nothing
-# moves here, since every cell is locked.
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+# Signal nets of the cells within a micron of a new, moved or resized cell
+# in its own row and the rows above and below
+proc neighbour_nets {} {
+  global block masters before_locations
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$dbu * 1}]
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
+        || [dict get $before_locations $name] ne [$inst getLocation]} {
+      set box [$inst getBBox]
+      lappend touched [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach area $touched {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] 1
+          }
+        }
+        break
+      }
+    }
   }
-}
-
-# Clock pins with a slow edge
-# A few leaf nets reach flops that placement left far from their leaf buffer,
-# around an SRAM. Their clock pins see edges several times the others', so
-# the slow pins of each such net get a buffer of their own at their centre.
-set slow_pins [dict create]
-foreach pin [get_pins -hierarchical */CLK] {
-  if {[get_property $pin slew_max] > $eco_clock_slew} {
-    set net [get_full_name [get_nets -of_objects $pin]]
-    dict lappend slow_pins $net $pin
-  }
-}
-set dbu [$block getDbUnitsPerMicron]
-set number 0
-dict for {net pins} $slow_pins {
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] px py
-    set x [expr {$x + $px}]
-    set y [expr {$y + $py}]
-  }
-  set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
-  insert_buffer -buffer_cell $clock_buffer -load_pins $pins \
-    -location $location -buffer_name "eco_clock_buffer_$number" -net_name "eco_clock_$number"
-  puts "eco: [llength $pins] clock pins of $net behind eco_clock_buffer_$number"
-  incr number
-}
-repair_design -slew_margin $eco_slew_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
-
-# Only new and resized cells move
-set fixed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend fixed $inst
-  }
-}
-detailed_placement
-foreach inst $fixed {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-
-# Wires of every net whose pins changed or moved are removed, so that the
-# router takes them up again.
-set changed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr changed
-}
-puts "eco: $changed nets to route again"
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
-detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
-if {![design_is_routed]} {
-  error "eco: unrouted nets"
+  puts "eco: [llength $touched] cells changed, [dict size $nets] nets beside them"
+  return $nets
 }
 
-# Timing after the ECO
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/reports/5_3_eco_output.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/reports/5_3_eco_output.spef
+# Only new and resized cells move. Every net whose pins changed or moved
+# loses its wires, so that the router takes it up again.
+proc end_round {round} {
+  global block before masters build route_iterations
+  set fixed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend fixed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $fixed {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+
+  # Cells beside a new, moved or resized one get new pin access patterns,
+  # and the router stopped on one of them whose old wires left no access
+  # point (DRT-1231 on u_fill/_1358_/A in r11). Their nets are routed again too.
+  set neighbours [neighbour_nets]
+
+  set changed 0
+  set kept {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $neighbours $name] && [dict exists $before $name]
+        && [dict get $before $name] eq [net_signature $net]} {
+      lappend kept $net
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+  puts "eco: round $round, $changed nets to route again"
+  if {[info exists ::env(EAC_ECO_DRY)]} {
+    exit
+  }
+
+  # New cells join the supplies before the router reads them.
+  global_connect
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_$round.rpt
+
+  # The router lays a new route along every guide that it finds, so only
+  # the changed nets keep theirs and the others keep their wires.
+  foreach net $kept {
+    $net clearGuides
+  }
+  detailed_route -output_drc $build/reports/eco_drc_$round.rpt -droute_end_iter $route_iterations -verbose 1
+  if {![design_is_routed]} {
+    error "eco: unrouted nets after round $round"
+  }
 }
-file delete $build/reports/5_3_eco_output.spef
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+
+if {$round == 1} {
+  # Round 1: clock wires, slew and capacitance
+  start_round
+
+  # Long clock wires
+  # A few clock nets run far on M3 and M4 around the SRAMs: the head of the
+  # bank 0 and 1 SRAM clock chain (its SRAM clock then 80 ps behind banks 2
+  # and 3 at FF, and 386 hold misses), and leaf nets whose farthest flops see
+  # edges several times the others'. Every clock pin slower than
+  # eco_clock_slew gets a buffer halfway from its driver to the centre of the
+  # slow pins of its net, which halves the wire that each of them sees.
+  proc clock_tree_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [$inst findITerm Y]
+      } elseif {[string match ICG* $master]} {
+        set output [$inst findITerm GCLK]
+      } else {
+        continue
+      }
+      if {[$output getNet] ne "NULL"} {
+        lappend nets {*}[clock_tree_nets [$output getNet]]
+      }
+    }
+    return $nets
+  }
+
+  set dbu [$block getDbUnitsPerMicron]
+  set number 0
+  foreach net [clock_tree_nets [[$block findBTerm clk] getNet]] {
+    set slow {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[get_property [get_pins $name] slew_max] > $eco_clock_slew} {
+        lappend slow $iterm
+      }
+    }
+    if {$slow eq {} || $driver eq ""} continue
+    set x 0.0
+    set y 0.0
+    set pins {}
+    foreach iterm $slow {
+      lassign [[$iterm getInst] getLocation] px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    lassign [$driver getLocation] dx dy
+    set location [list [expr {($dx + $x / [llength $slow]) / 2.0 / $dbu}] [expr {($dy + $y / [llength $slow]) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell $clock_buffer -load_pins $pins \
+      -location $location -buffer_name "eco_clock_buffer_$number" -net_name "eco_clock_$number"
+    puts "eco: [llength $pins] clock pins of [$net getName] behind eco_clock_buffer_$number at $location"
+    incr number
+  }
+  repair_design -slew_margin $eco_slew_margin
+  end_round 1
+} else {
+  # Round 2: hold and setup
+  # Hold keeps only 3 ps in hand here, because on the routed database the
+  # flow's extraction read the same hold as sign-off's.
+  set eco_hold_margin 3
+  start_round
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
+  end_round 2
+}
 
 # Stage checks
-global_connect
 check_constrained
 check_macros
 check_supplies
 
-write_db $build/5_3_eco.odb
+write_db $::env(EAC_ECO_OUTPUT)
