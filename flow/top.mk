@@ -128,26 +128,26 @@ top-drc-repair: $(TOP)/5_3_drc.odb
 top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
 
 # GDS from the final DEF, with the kit's cells and the partition's own GDS
-# merged in. The layer map and the LEF paths come from the platform's .lyt,
-# with the paths made relative to the DEF's folder, since KLayout reads them
-# from there. The SRAMs have no layout in the kit.
-TOP_GDS_IN := $(PART_GDS_IN) $(EAC_ROOT)/$(PART)/6_final.gds
+# merged in (flow/top/stream.py). The layer map and the LEF paths come from
+# the platform's .lyt, with the paths made relative to the DEF's folder,
+# since KLayout reads them from there. The SRAMs have no layout in the kit.
 
 # The partition's GDS is read as it stands and is no prerequisite, so that
 # make never rebuilds the partition from here.
 $(TOP)/6_final.gds: $(TOP)/6_final.odb FORCE
-	@$(STAMP) check $(TOP)/6_final_gds.stamp $(TOP)/6_final.odb $(TOP)/6_final.def $(PART)/6_final.gds || { \
+	@$(STAMP) check $(TOP)/6_final_gds.stamp flow/top/stream.py $(TOP)/6_final.odb $(TOP)/6_final.def $(PART)/6_final.gds || { \
 	  echo "eac_top: GDS"; start=$$(date +%s); \
 	  $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	      --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(TOP)/klayout.lyt \
 	      --lef-files $(TOP_LEFS) --reference-dir $(TOP) --use-relative-paths; \
-	  GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=eac_top -rd in_def=$(TOP)/6_final.def \
-	      -rd in_files="$(TOP_GDS_IN)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
-	      -rd tech_file=$(TOP)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
+	  klayout -zz -rd design_name=eac_top -rd in_def=$(TOP)/6_final.def -rd tech_file=$(TOP)/klayout.lyt \
+	      -rd kit_gds="$(PART_GDS_IN)" -rd part_gds=$(PART)/6_final.gds -rd part_name=eac_part \
+	      -rd allow_empty=fakeram -rd out_file=$@ -r flow/top/stream.py \
 	      > $(TOP)/logs/6_gds.log 2>&1 || { tail -20 $(TOP)/logs/6_gds.log; exit 1; }; \
-	  if grep -q 'WARNING.*\(via\|VIA\)' $(TOP)/logs/6_gds.log; then \
-	    grep 'WARNING' $(TOP)/logs/6_gds.log | head; echo "eac_top: GDS lost vias"; exit 1; fi; \
-	  $(STAMP) write $(TOP)/6_final_gds.stamp $(TOP)/6_final.odb $(TOP)/6_final.def $(PART)/6_final.gds; \
+	  rm -f $@.part.gds; \
+	  if grep -qi 'warning.*via' $(TOP)/logs/6_gds.log; then \
+	    grep -i 'warning' $(TOP)/logs/6_gds.log | head; echo "eac_top: GDS lost vias"; exit 1; fi; \
+	  $(STAMP) write $(TOP)/6_final_gds.stamp flow/top/stream.py $(TOP)/6_final.odb $(TOP)/6_final.def $(PART)/6_final.gds; \
 	  echo "eac_top: GDS took $$(( $$(date +%s) - start )) s"; }
 
 # Timing of the final database at both corners in every mode, one session each
