@@ -81,13 +81,15 @@ $(eval $(call part_stage,5_1_grt,flow/part/global_route.tcl,$(PART)/4_2_repair.o
 $(eval $(call part_stage,5_2_route,flow/part/detail_route.tcl,$(PART)/5_1_grt.odb,$(PART_BACK)))
 
 # ECO on the routed database in two rounds, each on the parasitics of the
-# database before it, extracted in a session of its own
+# database before it, extracted in a session of its own. PART_ECO_ROUNDS=1
+# stops after the clock and slew round.
 PART_ECO := flow/part/eco.tcl flow/part/extract.tcl $(PART)/5_2_route.odb $(PART_BACK) flow/checks.tcl $(PART_COMMON)
+PART_ECO_ROUNDS ?= 2
 
 $(PART)/5_3_eco.odb: $(PART)/5_2_route.odb FORCE | $(PART)
-	@$(STAMP) check $(PART)/5_3_eco.stamp $(PART_ECO) || { \
-	  echo "eac_part: 5_3_eco"; start=$$(date +%s); input=$(PART)/5_2_route.odb; \
-	  for round in 1 2; do \
+	@STAMP_EXTRA=$(PART_ECO_ROUNDS) $(STAMP) check $(PART)/5_3_eco.stamp $(PART_ECO) || { \
+	  echo "eac_part: 5_3_eco, $(PART_ECO_ROUNDS) rounds"; start=$$(date +%s); input=$(PART)/5_2_route.odb; \
+	  for round in $$(seq $(PART_ECO_ROUNDS)); do \
 	    spef=$(PART)/reports/5_3_eco_$$round.spef; output=$(PART)/5_3_eco_$$round.odb; \
 	    EAC_EXTRACT_INPUT=$$input EAC_EXTRACT_OUTPUT=$$spef $(OPENROAD) flow/part/extract.tcl \
 	      > $(PART)/logs/5_3_eco_extract_$$round.log 2>&1 \
@@ -100,7 +102,7 @@ $(PART)/5_3_eco.odb: $(PART)/5_2_route.odb FORCE | $(PART)
 	    rm -f $$spef; input=$$output; \
 	  done; \
 	  cp $$input $@; \
-	  $(STAMP) write $(PART)/5_3_eco.stamp $(PART_ECO); \
+	  STAMP_EXTRA=$(PART_ECO_ROUNDS) $(STAMP) write $(PART)/5_3_eco.stamp $(PART_ECO); \
 	  echo "eac_part: 5_3_eco took $$(( $$(date +%s) - start )) s"; }
 
 # The final stage takes the detailed route as it is. The ECO stage (make

@@ -43,17 +43,15 @@ proc net_signature {net} {
 }
 
 proc start_round {} {
-  global block before masters before_locations
+  global block before masters
   set before [dict create]
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     dict set before [$net getName] [net_signature $net]
   }
   set masters [dict create]
-  set before_locations [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
-    dict set before_locations [$inst getName] [$inst getLocation]
   }
   global_route -start_incremental
 
@@ -70,43 +68,6 @@ proc start_round {} {
       $inst setPlacementStatus PLACED
     }
   }
-}
-
-# Signal nets of the cells within a micron of a new, moved or resized cell
-# in its own row and the rows above and below
-proc neighbour_nets {} {
-  global block masters before_locations
-  set dbu [$block getDbUnitsPerMicron]
-  set reach [expr {$dbu * 1}]
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
-        || [dict get $before_locations $name] ne [$inst getLocation]} {
-      set box [$inst getBBox]
-      lappend touched [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    }
-  }
-  set nets [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    foreach area $touched {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets [$net getName] 1
-          }
-        }
-        break
-      }
-    }
-  }
-  puts "eco: [llength $touched] cells changed, [dict size $nets] nets beside them"
-  return $nets
 }
 
 # Only new and resized cells move. Every net whose pins changed or moved
@@ -130,19 +91,11 @@ proc end_round {round} {
   }
   check_placement -verbose
 
-  # Cells beside a new, moved or resized one get new pin access patterns,
-  # and the router stopped on one of them whose old wires left no access
-  # point (DRT-1231 on u_fill/_1358_/A in r11). Their nets are routed again too.
-  set neighbours [neighbour_nets]
-
   set changed 0
-  set kept {}
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
-    if {![dict exists $neighbours $name] && [dict exists $before $name]
-        && [dict get $before $name] eq [net_signature $net]} {
-      lappend kept $net
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
       continue
     }
     set wire [$net getWire]
@@ -160,11 +113,9 @@ proc end_round {round} {
   global_connect
   global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_$round.rpt
 
-  # The router lays a new route along every guide that it finds, so only
-  # the changed nets keep theirs and the others keep their wires.
-  foreach net $kept {
-    $net clearGuides
-  }
+  # Every net keeps its guides. With only the changed ones kept, the router
+  # stopped with DRT-1231 on u_fill/_1358_/A, whose nets the ECO had not
+  # touched, when its first iteration took them up (r11).
   detailed_route -output_drc $build/reports/eco_drc_$round.rpt -droute_end_iter $route_iterations -verbose 1
   if {![design_is_routed]} {
     error "eco: unrouted nets after round $round"
