@@ -76,8 +76,10 @@ First review
        ``scan_en`` change, allowed only from 5.5 ns after the last fall until
        1 ns before the next rise; a clock gating check on each group
        multiplexer's select; TAP flops out of the chains.
-     - gate-level scan shift simulation (shift, capture, shift) and the
-       gating checks of the shift and capture timing runs; not yet run
+     - gate-level scan shift simulation (shift, capture, shift) through all
+       76 chains of the routed netlists of both levels, 15,560 bits and none
+       wrong, and the gating checks of the shift and capture timing in the
+       top's sign-off (r10)
    * - R7
      - The stage budget was taken as 790 ps. Flop clock-to-output, setup and
        the derates leave about 715 ps, and the stage table summed to exactly
@@ -94,8 +96,10 @@ First review
      - Split 0.4% partition and 2.0% top; bumps fed over their pad footprint
        on M9; M8 and M9 a dense power-only mesh; the configuration states how
        the SRAM figures add up.
-     - both levels' ``ir`` sign-off and the flat IR analysis in both modes;
-       not yet run
+     - both levels' ``ir`` sign-off (partition 0.23% and 0.25% in r08, top
+       1.80% and 1.70% in r10) and the flat IR analysis on the routed top,
+       2.26% at 1.25 times the workload and 1.24% in shift (r10); SRAM power
+       comes from Liberty, so these are estimates
    * - M1
      - 5,500 flops in 12 chains is 458 a chain, over the 450 that keeps 10%
        margin.
@@ -296,4 +300,7 @@ that motivated each one.
        both corners after shift, leaving the core ports to func's repair,
        since buffers there cost func setup (-93.5 ps at SS in a first try).
      - the stage reports of r09: capture hold at SS -151.9 to -12.7 ps, func
-       setup unchanged at -16.3 ps; the routed top's sign-off is still open
+       setup unchanged at -16.3 ps. On the routed partition's views (r10) the
+       capture repair stopped at -109 ps (RSZ-0064), and the sign-off reads
+       capture hold -183.1 ps at SS, led by ``scan_in[71]`` into a
+       ``u_regs`` scan input, which no repair takes: still open

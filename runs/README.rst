@@ -17,9 +17,11 @@ r06 eac_part detailed route -40.5    -97.9    -3.7      0        4   18,662 die 
 r07 eac_top  global route   -56.7    -1,191   +7.4      0        --  --          r07_top_grt_fixes.rst
 r08 eac_part GDS, sign-off  -56.3    -244     -68.6     0        0   18,662 die  r08_part_first_pass.rst
 r09 eac_top  test hold, GRT -16.3    -379     -12.7     0        4   --          r09_top_first_pass.rst
+r10 eac_top  GDS, sign-off  -45.2    -1,195   -183.5    0        5   149,968 die r10_top_routed.rst
+r11 eac_part ECO, stopped   --       --       --        --       --  18,662 die  r11_part_eco.rst
 === ======== ============== ======== ======== ========= ======== === =========== ===================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
-each level. It is written by ``signoff run --record`` (eac_part: r08) and
+each level. It is written by ``signoff run --record`` (eac_part: r08, eac_top: r10) and
 committed as written; the sign-off's ``record`` check compares later runs
 with it.

@@ -17,24 +17,34 @@ and `eac_top`.
 along the north edge, each bank's pair 2.16 um apart, the pass-through
 register column between the bank pairs.*
 
-**Status: not signed off.** The RTL is frozen (see below). The first full
-pass ran in r08 (partition) and r09 (top). The partition was routed to 0
-markers and taken to GDS; its whole sign-off run gives SIGNOFF OPEN with 26
-checks passing, among them routing, DRC, LVS, IR (0.23% and 0.25% against
-the 0.4% share), crossings, gate-level simulation and mutants. What fails is
-setup (-56.3 ps), hold (-68.6 ps at FF), slew, one capacitance, port skew
-and clock slew on two pins, and our shift-group skew check (236 ps at SS):
-all on the route as it is, since the ECO stage that should mend them on the
-extracted layout did not converge (its router read over a million markers).
-The top was taken through its clock tree, global route and a new test-mode
-hold stage, with the partitions' scan pins under each partition and the
-test clock inputs aligned to func; on global-route wires its worst figures
-are func setup -16.3 ps at SS, capture hold -12.7 ps and shift setup
-+148.6 ps (r09). Its detailed route reached 4 markers (M3 spacing) by
-the 8th iteration and held them to the 16th, its stubborn-tile iterations
-taking the router to 43 GB, and was stopped there; the top's routed
-database, GDS, sign-off and its own checks on the route are still open. `signoff/pending` lists every open
-item with its figure and reason.
+**Status: not signed off.** The RTL is frozen (see below). Both levels
+have been taken to GDS and through the whole sign-off once. The partition
+(r08) was routed to 0 markers; its run gives SIGNOFF OPEN with 26 checks
+passing, among them routing, DRC, LVS, IR (0.23% and 0.25% against the 0.4%
+share), crossings, gate-level simulation and mutants. It misses setup
+(-56.3 ps), hold (-68.6 ps at FF), slew, one capacitance, port skew and clock
+slew on two pins, and our shift-group skew check (236 ps at SS), since its
+ECO stage has not yet converged (r11 found why its router broke down and
+fixed that, but the stage is not yet proven). The top (r10), on the routed
+partition's views, routed to 5 markers (M3 spacing to VSS). Its whole run
+passes lock, design, bench, coverage, mutants, gate-level simulation,
+crossings, RTL match, grid, power, IR (1.80% and 1.70% against the 2.0%
+share), parasitics, corners, SDC, constraints, exceptions and macros. LVS
+and DRC ran again on the GDS of our own stream script, since the platform's
+drew every kit cell twice: LVS passes, and DRC fails only on V6 spacing in
+the core grid's via stacks. It misses setup (-45.2 ps at SS, the fill bus
+into `u_part3`), hold in shift and capture (-183.5 ps at SS from
+`scan_in[71]`), slew (221 pins at SS), port skew and clock slew. Scan shift through all 76
+chains of the routed netlists, shift-mode IR (1.24%) and the flat
+functional IR (2.26%) pass; flat timing across the hierarchy (func setup
+-254 ps at SS on the fill bus into the partitions) and shift-group skew
+(236 ps in each partition, 300 ps in the top) do not. `signoff/pending`
+lists every open item with its figure and reason.
+
+<img src="runs/images/r10_top_routed.png" width="640" alt="eac_top routed">
+
+*`eac_top` after detailed route (run r10): the four partitions in a row
+(drawn as their abstracts), the spine with its four upright SRAMs below.*
 
 ## Targets and results
 
@@ -59,15 +69,19 @@ item with its figure and reason.
 | Partition outline | 1.6:1, long side east-west | 1.600:1 | r01 |
 | Partition cells (estimate 25,000) | ceiling 50,000 | 44,437 after synthesis; 57,905 routed, with about 9,100 hold buffers | r08 |
 | Top cells of its own (estimate 14,000) | ceiling 28,000 | 20,149 placed | r03 |
-| SLVT share, top | <= 32% of cells | 18.5% | r03 |
+| SLVT share, top | <= 32% of cells | 13.84% of 31,920 cells (routed) | `make slvt-top`, r10 |
 | Floorplan: partitions in a row, channels under 10 um | 6 um channels | met, checked | r03 |
 | SRAMs | 36 | 36 (8 per partition, 4 in the top) | RTL |
-| Scan chains | <= 500 flops, one shift group each | partition: 17 chains of at most 437, shifted through on the routed netlist (r08, 0 wrong bits); top: 8 chains of at most 478, all 76 shifted through from the TAP on r07's top at global route (33,488 scan flops, 0 wrong bits) | `make scan-part`, `make scan-top`, r07, r08 |
-| Top timing at global route after test-mode hold (own, estimated wires, views of r08's repair stage) | >= 0 | func setup -16.3 ps SS; capture hold -12.7 ps SS; shift setup +148.6 ps, hold -6.4 ps | r09 |
-| Top detailed route, GDS, sign-off | clean, pass | 4 M3 spacing markers from iteration 8 to 16, stopped; no GDS or sign-off | r09 |
-| Static IR in shift, 50% flop toggle, bumps to partition cells | < 3% per rail | 1.17% / 1.20% (estimate: top at global route, r07; r06 partition) | `make shift-ir` |
-| Static IR at 1.25 times the workload, bumps to partition cells | < 3% per rail | 2.15% / 2.25% (estimate: top at global route, r07; r06 partition) | `make flat-ir` |
-| Flat timing across the hierarchy, every mode, SS and FF | slack >= 0 | not run on a routed top; fails on r07's estimate | `make flat-timing` |
+| Scan chains | <= 500 flops, one shift group each | partition: 17 chains of at most 437 (r08); top: 8 chains of at most 478; all 76 shifted through from the TAP on the routed netlists of both levels, 33,488 scan flops, 15,560 bits, 0 wrong | `make scan-part`, `make scan-top`, r08, r10 |
+| Core clock at SS, top routed and extracted (sign-off, r08 partition views) | setup >= 0 | -45.2 ps, 99 of 10,842 endpoints, fill bus into `u_part3` | r10 |
+| Hold, top, every mode (sign-off) | >= 0 | shift SS -183.5 ps and capture SS -183.1 ps (`scan_in[71]` into a `u_regs` scan input), func FF -16.5 ps | r10 |
+| Top detailed route and GDS | clean | 5 markers, M3 spacing to VSS in the spine | r10 |
+| Top DRC and LVS (sign-off, on the GDS of `flow/top/stream.py`) | clean | LVS pass (metal and vias traced to the pins); DRC: V6.S.1-2-3 92,022 in the core grid's via stacks (deck on 311 of 1,554 windows) | r10 |
+| Static IR, top share at workload power (sign-off, SRAM power estimated) | <= 2.0% | VDD 1.80%, VSS 1.70% | r10 |
+| Skew within the top's shift group | < 100 ps | 299.8 ps at SS, 221.5 ps at FF | `make shift-skew-top`, r10 |
+| Static IR in shift, 50% flop toggle, bumps to partition cells | < 3% per rail | VDD 1.24%, VSS 1.14% (routed top r10, partition r08; SRAM power from Liberty, an estimate) | `make shift-ir` |
+| Static IR at 1.25 times the workload, bumps to partition cells | < 3% per rail | VDD 2.26%, VSS 2.19% (routed top r10, partition r08; the top's flops at an estimated toggle of 0.2, SRAM power from Liberty) | `make flat-ir` |
+| Flat timing across the hierarchy, every mode, SS and FF | slack >= 0 | func setup -254.3 ps SS (fill bus into the partitions), hold -68.6 ps FF inside the partitions, shift hold -201.8 ps and capture hold -193.4 ps at SS | `make flat-timing`, r10 |
 | Four-state reset check | no unknown control output | pass, both levels | `make fourstate` |
 | Top crossings and RTL match (sign-off checks) | pass | pass (r07) | r07 |
 
