@@ -172,12 +172,12 @@ clocks       fail     port skew func 143.9 ps at SS against 47.2 ps (394 of
                       750 port registers, led by ``u_part2``'s lockup
                       latches); shift port skew 704.6 ps on the 24 lockup
                       latch registers; clock slew 167.6 ps at TT on 55 pins
-routing      see below
+routing      fail     the router's 5 M3 spacing markers to VSS, no others
+levels       open     the partition's own verdict (OPEN, r08)
 ============ ======== ==========================================================
 
-The routing check reads the route back in strips, one router session each.
-It had not finished when this table was written; its strips so far reported
-between 0 and 87 markers each, against the 5 that the router left.
+The verdict is SIGNOFF FAIL with 22 checks passing (5,327 s at 10 jobs),
+made before the new pending rows.
 
 The items that failed without a row are now rows of ``signoff/pending``,
 and the stale r05 rows for the short and the two capacitances were removed.

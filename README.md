@@ -32,7 +32,8 @@ crossings, RTL match, grid, power, IR (1.80% and 1.70% against the 2.0%
 share), parasitics, corners, SDC, constraints, exceptions and macros. LVS
 and DRC ran again on the GDS of our own stream script, since the platform's
 drew every kit cell twice: LVS passes, and DRC fails only on V6 spacing in
-the core grid's via stacks. It misses setup (-45.2 ps at SS, the fill bus
+the core grid's via stacks. Its routing check finds the router's 5
+markers and no more. It misses setup (-45.2 ps at SS, the fill bus
 into `u_part3`), hold in shift and capture (-183.5 ps at SS from
 `scan_in[71]`), slew (221 pins at SS), port skew and clock slew. Scan shift through all 76
 chains of the routed netlists, shift-mode IR (1.24%) and the flat
