@@ -49,16 +49,15 @@ the ECO's steps without any edit, without extraction       411
 
 ``extract_parasitics`` in the same session leaves the router reading the
 untouched route as broken. The ECO now extracts in a session of its own
-(``flow/part/extract.tcl``) and reads the SPEF. Two more faults showed in
-the first run after that fix:
-
-- The router laid a new route along every guide in the database (track
-  assignment on all 414,599 wires), over the old wires. Only the changed
-  nets keep their guides now, and track assignment took 1,499 wires.
-- The router stopped with DRT-1231 (no access point for ``u_fill/_1358_/A``)
-  on a cell beside a new buffer, 16 minutes into its first iteration. The
-  nets of every cell within 1 um of a new, moved or resized cell are now
-  routed again too (2,254 nets in round 1, of which 97 changed).
+(``flow/part/extract.tcl``) and reads the SPEF. The router then still laid
+a new route along every guide in the database (track assignment on all
+414,599 wires), so a first fix kept guides on the changed nets only (track
+assignment on 1,499 wires). It then stopped with DRT-1231, no access point
+for ``u_fill/_1358_/A``, 16 minutes into its first iteration. That cell is
+an XNOR2x1 16 um from the nearest change, and the ECO had touched neither
+of its nets. Routing the nets of every cell within 1 um of a change as well
+(2,254 nets) stopped on the same pin, so the stage now keeps every net's
+guides.
 
 Rounds
 ------
@@ -76,19 +75,19 @@ inserts 31 buffers and resizes 10 cells on 45 nets: 97 changed nets in all.
 =========================================== ========================================
 Round 1 attempt                             Outcome
 =========================================== ========================================
-extraction in the same session              about 650,000 markers at 30% of the
+extraction in the same session              about 690,000 markers at 30% of the
                                             first iteration, stopped
 extraction apart, only changed nets' guides DRT-1231 on ``u_fill/_1358_/A`` 16 min
                                             into the first iteration
 as above, nets of every cell within 1 um of DRT-1231 on the same pin, 14 min in
 a changed one routed again (2,254 nets)
-every net keeps its guides                  cut off 52 s into the first iteration
-                                            by a stop of its make, not by the router
+every net keeps its guides                  its make ended on a SIGTERM of unknown
+                                            source 52 s into the first iteration
 =========================================== ========================================
 
 ``u_fill/_1358_`` (an XNOR2x1 16 um from the nearest change) and both its
-nets were untouched, so the router took up wires of a net without guides
-and found no access point for it. The last form, with every guide kept,
+nets were untouched. The likely cause is that the router took up the wires
+of a net without guides and had no access point ready for it. The last form, with every guide kept,
 has not yet run to its end, and the final stage still takes r08's detailed
 route (``PART_FINAL_FROM`` stays ``5_2_route``). No figure of r08's
 sign-off changed in this run.
