@@ -156,8 +156,8 @@ corners,
 macros, sdc,
 constrained,
 exceptions
-lvs          fail*    gds/cells on the first GDS; on the new one 7 of 8 items
-                      pass, and only the stale r05 row for a short fails
+lvs          fail*    gds/cells on the first GDS; on the new one, with the
+                      stale r05 row for a short removed, all 7 items pass
 drc          fail     on the new GDS: V6.S.1-2-3, 92,022 vias of the core
                       grid's M2 to M7 stacks closer than 45 nm (the deck on
                       311 of 1,554 windows)
