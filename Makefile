@@ -16,7 +16,7 @@ include scripts/checks.mk
 
 SIGNOFF := signoff run
 
-.PHONY: all ci unit bench-part bench-top early-part early-top-synth signoff
+.PHONY: all ci ci-sim ci-flow unit bench-part bench-top early-part early-top-synth signoff
 
 all: part-place
 
@@ -39,10 +39,18 @@ early-top-synth: build/eac_part/3_3_chains.odb
 	$(MAKE) --no-print-directory PART_VIEW_SOURCE=3_3_chains top-synth
 	$(SIGNOFF) signoff/eac_top.toml --early build/eac_top/1_synth.v --out build/signoff/early-top-synth
 
-# What CI runs on every landing. The own checks find their database when
-# they are read, so they run in a make of their own after the flow.
-ci: model-test unit bench-part bench-top part-gpl early-part check-floorplan check-floorplan-bad early-top-synth
+# What CI runs on every landing. The simulations and the flow share no file,
+# so they run side by side, each in order. The own checks find their database
+# when they are read, so they run in a make of their own after the flow.
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-sim ci-flow
 	$(MAKE) --no-print-directory checks checks-bad
+
+ci-sim:
+	$(MAKE) --no-print-directory -j1 model-test unit bench-part bench-top
+
+ci-flow:
+	$(MAKE) --no-print-directory -j1 part-gpl early-part check-floorplan check-floorplan-bad early-top-synth
 
 # Whole sign-off: both levels rebuilt to GDS with the partition's views, the
 # command on each level, then the project's own checks. Every check runs, and

@@ -38,5 +38,12 @@ set_false_path -hold -to [get_ports scan_out*]
 # partition's scan_en pin, so each partition scan cell selects D and its
 # scan_in is captured nowhere. The partition's timing view cannot see that
 # case, and its scan_in setup read -136 ps at SS at global route (r07).
-set_max_delay 5000 -ignore_clock_latency -to [get_pins g_part*.u_part/scan_in*]
-set_false_path -hold -to [get_pins g_part*.u_part/scan_in*]
+# Flat timing links the partitions' netlists, where these pins are
+# hierarchical and end no path, so it takes the paths through them instead.
+if {[info exists ::eac_flat]} {
+  set_max_delay 5000 -ignore_clock_latency -through [get_pins g_part*.u_part/scan_in*]
+  set_false_path -hold -through [get_pins g_part*.u_part/scan_in*]
+} else {
+  set_max_delay 5000 -ignore_clock_latency -to [get_pins g_part*.u_part/scan_in*]
+  set_false_path -hold -to [get_pins g_part*.u_part/scan_in*]
+}

@@ -23,6 +23,7 @@ puts $summary "load_seconds $load_seconds"
 # the top's own registers only. Port paths can read a little apart for that.
 set analysis_start [clock seconds]
 set ::clock_tree_built 1
+set ::eac_flat 1
 read_constraints constraints/eac_top_$mode.sdc
 if {[info exists ::env(EAC_SDC_CASE)] && $::env(EAC_SDC_CASE) ne ""} {
   read_constraints $::env(EAC_SDC_CASE)
