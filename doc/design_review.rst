@@ -346,3 +346,24 @@ that motivated each one.
        database, whose links carry hold buffers, the reorder stops with
        "chain 0 stops after 0 flops, short of scan_out[0]". CI checks the
        chains on the stitch stage's database only, before the reorder.
+   * - D12
+     - The top's ``pix_ready`` decided the output line buffers' reads in the
+       same cycle, so the port input reached their chip enables and
+       addresses through five levels of logic. With 380 ps of the period
+       outside the block, that path missed func setup by 40 ps at SS while
+       its hold missed by 26 to 31 ps at FF (r13 at global route), and hold
+       buffers on it from a first try took setup to -93.3 ps.
+     - serious
+     - A one-word skid register beside the pixel register takes a word that
+       leaves the SRAM outputs while the port is stalled, and empties first.
+       The reads follow registered state only, and ``pix_ready`` reaches
+       four flops and two clock gate enables. The change adds 132 scan flops
+       to the top (about 3,956 in 8 chains of at most 500).
+     - The top bench, coverage and mutants on the change (all 12 runs pass,
+       28 of 30 and 20 of 20 mutants caught, lines 98.6%). A separate
+       directed bench drove the unit beside its earlier version through
+       stalls of 1 to 60 cycles, ready toggling each cycle, stalls on a
+       block's last word and across a buffer switch, and resets mid-stall,
+       with five broken copies of the change each caught. A cone trace on
+       the flattened netlist finds no SRAM pin after ``pix_ready``. Timing
+       of the two gate enables waits for the next top run.

@@ -524,6 +524,21 @@ turn, one block each. A block's words leave on the pixel port, in order, once
 the block is complete in its line buffer, with ``pix_tag`` equal to the tag.
 ``pix_data`` bits ``30 j + 29 : 30 j`` carry lane ``j``.
 
+The port's output register has a one-word skid register beside it. A word
+leaves the line buffer's SRAM outputs whenever the skid register is empty,
+into the output register if the port is free or being emptied and into the
+skid register if not, and the skid register empties first. The buffer reads
+are therefore decided from registered state, and ``pix_ready`` reaches only
+the two registers' clock gate enables and four flops (``pix_valid``, the
+skid's valid bit and the two flags that the counters follow). When it also
+reached the SRAMs' chip enables and addresses, that one path missed func
+setup by 40 ps at SS and hold by 26 to 31 ps at FF at the top's global route
+(r13), because the 380 ps budget outside leaves too little for a path into
+the SRAM pins. Without a stall the skid register stays empty, so a word
+leaves as many cycles after its SRAM read as before, and one word leaves per
+cycle while ``pix_ready`` stays high. The output register's input gains a
+2:1 multiplexer.
+
 Staging
 ~~~~~~~
 

@@ -2,8 +2,10 @@
 // whole blocks to the compositor. A word is taken when every partition has a
 // pixel waiting, and lane j gets the pixel of partition (j + r(y)) mod 4. Words
 // go into two line buffers used in turn, one block each, and a block is sent
-// in word order once it is complete in its buffer. The unit also keeps BUSY,
-// the output counters and the merge error.
+// in word order once it is complete in its buffer. A one-word skid register
+// sits beside the pixel register, so the buffer reads are decided from
+// registered state and pix_ready reaches only register enables. The unit also
+// keeps BUSY, the output counters and the merge error.
 module eac_output (
   input  logic             clk,
   input  logic             rst_n,
@@ -164,9 +166,9 @@ module eac_output (
   );
 
   // Send
-  // A word that cannot move on into the pixel register stays on its SRAM's
-  // outputs: the buffer reads the same address again each cycle until it
-  // moves, and nothing writes that buffer before its last word has moved.
+  // A word that cannot leave the SRAM outputs stays there: the buffer reads
+  // the same address again each cycle until it moves, and nothing writes that
+  // buffer before its last word has moved.
   logic       send_buffer;
   logic [7:0] send_word;
   logic       land_valid;
@@ -174,10 +176,13 @@ module eac_output (
   logic [7:0] land_word;
   logic [1:0] land_seq;
   logic       land_last;
+  logic       skid_valid;
   logic       pix_last;
 
-  wire out_free  = !pix_valid || pix_ready;
-  wire move      = land_valid && out_free;
+  // A landed word moves whenever the skid register is empty, since the pixel
+  // register or the skid register can always take it. Keeping pix_ready out of
+  // move keeps the port input off the SRAM pins.
+  wire move      = land_valid && !skid_valid;
   wire read      = buffer_full[send_buffer] && (!land_valid || move);
   wire hold      = land_valid && !move;
   wire send_last = (send_word == buffer_last_word[send_buffer]);
@@ -247,29 +252,70 @@ module eac_output (
     );
   end
 
-  // Pixel register
+  wire [119:0] land_pixels = land_buffer ? line_word[1][119:0] : line_word[0][119:0];
+
+  // Pixel and skid registers
+  // The pixel register drives the port. A word that moves while the port is
+  // stalled goes to the skid register, and the skid register empties first.
+  logic         skid_clk;
+  logic [119:0] skid_data;
+  logic [9:0]   skid_tag;
+  logic         skid_last;
+
+  wire out_free  = !pix_valid || pix_ready;
+  wire skid_load = move && !out_free;
+
+  eac_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_enable),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= land_pixels;
+    skid_tag  <= {land_seq, land_word};
+    skid_last <= land_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else if (out_free) begin
+      skid_valid <= 1'b0;
+    end else if (move) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
   logic pix_clk;
+
+  wire pix_load = out_free && (skid_valid || land_valid);
 
   eac_clock_gate u_pix_gate (
     .clk         (clk),
-    .enable      (move),
+    .enable      (pix_load),
     .test_enable (scan_enable),
     .gated_clk   (pix_clk)
   );
 
-  wire [119:0] land_pixels = land_buffer ? line_word[1][119:0] : line_word[0][119:0];
-
   always_ff @(posedge pix_clk) begin
-    pix_data <= land_pixels;
-    pix_tag  <= {land_seq, land_word};
-    pix_last <= land_last;
+    if (skid_valid) begin
+      pix_data <= skid_data;
+      pix_tag  <= skid_tag;
+      pix_last <= skid_last;
+    end else begin
+      pix_data <= land_pixels;
+      pix_tag  <= {land_seq, land_word};
+      pix_last <= land_last;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pix_valid <= 1'b0;
     end else if (out_free) begin
-      pix_valid <= land_valid;
+      pix_valid <= skid_valid || land_valid;
     end
   end
 
