@@ -322,30 +322,42 @@ that motivated each one.
      - At the tree stage of r12, 5,189 of the partition's 7,399 flop-to-flop
        scan links in location order ran between the subtrees of two clock
        gates, and such links drew most of the 8,114 hold buffers of r08's
-       repair stage. The chains are now reordered after the tree, leaf by
-       leaf under one clock gate, so every chain changes after the stitch
-       stage has written its chain report. This change to the scan
-       architecture had a review of its own, apart from its implementation.
+       repair stage. The chains are now reordered after the tree, so every
+       chain changes after the stitch stage has written its chain report.
+       This change to the scan architecture had a review of its own, apart
+       from its implementation.
      - minor
      - Each chain keeps its flops, its first and last flop, its pins, its
        length and its inversion, so its shift group, the 500-flop limit and
        the rule that no chain ends on a synchronizer's first stage hold as
-       stitched. In r12, 7,355 of 7,416 flops moved and 1,154 links still
-       cross a gate. No SI is left open and every QN net keeps its
-       functional loads. Cells on scan links at global route fell from 7,253
-       (r08) to 2,638 (r12). Chain wire rose from 12,608 to 37,431 um centre
-       to centre, and 21 of the 22 nets that r12's repair stage buffered for
-       slew are links that the reorder made 20 um or longer. The walk along
-       a chain follows direct QN to SI links only, so the stage must run
-       before any buffer goes on a link, and it stops with an error when a
-       walk ends short of the chain's ``scan_out``.
-     - ``make scan-part`` on r12's global-route database: 17 chains, 7,416
-       of 7,416 scan flops, 2,236 bits checked and none wrong (SCAN PASS).
-       ``make scan-bad`` on the same database, with every clock gate's test
-       enable tied low, fails with 1,107 bits wrong. Sourced on r12's repair
-       database, whose links carry hold buffers, the reorder stops with
-       "chain 0 stops after 0 flops, short of scan_out[0]". CI checks the
-       chains on the stitch stage's database only, before the reorder.
+       stitched. r12 walked each chain leaf by leaf under one clock gate:
+       1,154 links still crossed a gate, and chain wire rose from 12,608 to
+       37,431 um centre to centre, doubling the scan wire over the reorder
+       buffer, whose detailed route then did not converge (r15 record).
+       From r15 on, the next flop is picked from the 32 oldest flops left
+       in the stitched order, where a step to another leaf costs 2 um more
+       and one to another clock gate 10 um on top of that (21,544 um and
+       2,792 crossings on r12's tree), and the oldest flop is taken once it
+       has been passed over 32 times. No flop strays far from its stitched
+       place (at most 96 places late in r16), though the bound is not
+       strict: a flop behind the oldest gets no credit for waiting. No SI is
+       left open and every QN net keeps its functional loads. The walk
+       along a chain follows direct QN to SI links only, so the stage must
+       run before any buffer goes on a link, and it stops with an error
+       when a walk ends short of the chain's ``scan_out``.
+     - ``make scan-part`` on r12's global-route database (leaf-by-leaf
+       order): 17 chains, 7,416 of 7,416 scan flops, 2,236 bits checked and
+       none wrong (SCAN PASS). ``make scan-bad`` on the same database, with
+       every clock gate's test enable tied low, fails with 1,107 bits
+       wrong. Sourced on r12's repair database, whose links carry hold
+       buffers, the reorder stops with "chain 0 stops after 0 flops, short
+       of scan_out[0]". CI checks the chains on the stitch stage's database
+       only, before the reorder. For the window order, a separate review
+       traced all 17 chains of r16 at the stitch, tree and global-route
+       stages (same flops, ends and lengths, no open SI), ran the walk on
+       228 synthetic chains, and ran ``make scan-part`` on r16's global
+       route (``SCAN_INPUT=build/eac_part/5_1_grt.odb``: 2,236 bits, none
+       wrong); ``make scan-bad`` there fails with 1,129 bits wrong.
    * - D12
      - The top's ``pix_ready`` decided the output line buffers' reads in the
        same cycle, so the port input reached their chip enables and

@@ -1,9 +1,13 @@
 # Layout picture of a placed or routed DEF, drawn by KLayout without a display:
-# cell outlines, the M5 and M6 power straps and the pins.
+# cell outlines, the M5 and M6 power straps and the pins by default.
 # klayout -zz -r flow/layout_image.py -rd def=X.def -rd lefs="A.lef B.lef" -rd png=X.png
+#   [-rd layers="OUTLINE M2 M3"] [-rd box="x0 y0 x1 y1"] (um)
 import pya
 
-shown = {"OUTLINE", "M5", "M6", "M5.PIN", "M6.PIN"}
+if "layers" in globals():
+    shown = set(layers.split())
+else:
+    shown = {"OUTLINE", "M5", "M6", "M5.PIN", "M6.PIN"}
 
 options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs.split()
@@ -27,8 +31,14 @@ while not layers.at_end():
     node.visible = node.source_name in shown
     if node.source_name == "OUTLINE":
         node.frame_color = 0x5a5a5a
+        # Hollow, so that abutting cells show as rows of frames
+        node.dither_pattern = 1
     view.set_layer_properties(layers, node)
     layers.next()
 
-view.zoom_fit()
+if "box" in globals():
+    x0, y0, x1, y1 = (float(value) for value in box.split())
+    view.zoom_box(pya.DBox(x0, y0, x1, y1))
+else:
+    view.zoom_fit()
 view.save_image(png, 1600, 1000)

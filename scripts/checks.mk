@@ -14,11 +14,14 @@ CHECK_QUIET    := grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Compon
 
 # Latest partition database of the flow
 PART_STAGES := 6_final 5_3_eco 5_2_route 5_1_grt 4_2_repair 4_1_cts 3_3_chains 3_2_dpl
-PART_LATEST ?= $(firstword $(wildcard $(PART_STAGES:%=build/eac_part/%.odb)))
+# The newest database written, since a rebuild from an earlier stage leaves
+# the later stages of the run before it in place until it reaches them
+newest       = $(if $(1),$(firstword $(shell ls -t $(1))))
+PART_LATEST ?= $(call newest,$(wildcard $(PART_STAGES:%=build/eac_part/%.odb)))
 SCAN_STAGES := $(filter-out 3_2_dpl,$(PART_STAGES))
-SCAN_LATEST ?= $(firstword $(wildcard $(SCAN_STAGES:%=build/eac_part/%.odb)))
+SCAN_LATEST ?= $(call newest,$(wildcard $(SCAN_STAGES:%=build/eac_part/%.odb)))
 TOP_STAGES  := 6_final 5_2_route 5_1_hold 5_1_grt 4_2_repair 4_1_cts 3_3_chains 3_2_dpl
-TOP_LATEST  ?= $(firstword $(wildcard $(TOP_STAGES:%=build/eac_top/%.odb)))
+TOP_LATEST  ?= $(call newest,$(wildcard $(TOP_STAGES:%=build/eac_top/%.odb)))
 
 # Four-state reset check (Icarus)
 fourstate: fourstate-part fourstate-top
@@ -236,7 +239,7 @@ flat-ir-bad:
 # Scan shift through all 76 chains of the top, entered through the TAP, on the
 # latest stitched top database and the partition's latest stitched database
 TOP_SCAN_STAGES := $(filter-out 3_2_dpl,$(PART_STAGES))
-SCAN_TOP_INPUT  ?= $(firstword $(wildcard $(TOP_SCAN_STAGES:%=build/eac_top/%.odb)))
+SCAN_TOP_INPUT  ?= $(call newest,$(wildcard $(TOP_SCAN_STAGES:%=build/eac_top/%.odb)))
 SCAN_TOP_PART   ?= $(SCAN_INPUT)
 
 .PHONY: scan-top scan-top-bad

@@ -24,6 +24,16 @@ set sram_feed_reach   40
 # to eight times their span at global route (r08, r12).
 set min_clock_layer        M3
 
+# Scan chain order after the tree
+# On r12's tree, a window of 32 flops with steps of 2 um to another leaf and
+# 10 um to another clock gate gave 21,544 um of chain wire and 1,931 scan
+# inputs short of hold, against 37,431 um and 812 walked leaf by leaf and
+# 12,608 um and 3,649 as stitched. Wider windows and dearer steps gained few
+# scan inputs for their wire (64, 3 and 30 um: 32,016 um and 1,478).
+set restitch_window    32
+set restitch_leaf_step 2
+set restitch_gate_step 10
+
 # Timing repair
 # Hold keeps 10 ps over the limit, because the block's hold read 4 to 6 ps
 # worse in flat timing at the top than alone.

@@ -21,7 +21,10 @@ set_routing_layers -signal $min_layer-$max_layer
 buffer_ports
 place_spine_port_buffers 4
 
-global_placement -timing_driven -density $place_density
+# Routability driven as well: the reorder buffer's bins were full once the
+# tree and the hold buffers were in (r15 at global route), and r12's detailed
+# route did not converge around it.
+global_placement -timing_driven -routability_driven -density $place_density
 
 estimate_parasitics -placement
 report_worst_slack -max

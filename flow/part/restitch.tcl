@@ -2,10 +2,13 @@
 # built and balanced
 # Stitched by location alone, a chain crossed from one gated subtree to
 # another at most links, and at FF those links missed hold by up to 33 ps
-# (3,148 of the 3,900 hold endpoints after the tree in this order). Each chain
-# keeps its flops, its first and its last flop, and visits its flops leaf by
-# leaf: the leaves of one clock gate together, each leaf walked from the flop
-# nearest to the one before.
+# (3,148 of the 3,900 hold endpoints after the tree in r08). Walking each
+# chain leaf by leaf under one clock gate at a time removed most of them but
+# tripled the chain wire, because the gates' flops are interleaved across the
+# datapath, and r12's detailed route did not converge. Each chain now keeps
+# its flops, its ends and its stitched course: the next flop is the cheapest
+# within a short window ahead in the stitched order, where a step to another
+# leaf or another clock gate costs a few microns more than its length.
 
 proc restitch_center {inst} {
   set box [$inst getBBox]
@@ -83,79 +86,75 @@ proc restitch_members {block chain} {
 
 set restitch_block [ord::get_db_block]
 set restitch_dbu [$restitch_block getDbUnitsPerMicron]
-set restitch_before 0.0
-set restitch_after 0.0
-set restitch_crossings_before 0
-set restitch_crossings_after 0
+set restitch_leaf_cost [expr {round($restitch_leaf_step * $restitch_dbu)}]
+set restitch_gate_cost [expr {round($restitch_gate_step * $restitch_dbu)}]
+foreach kind {before after} {
+  set restitch_wire($kind) 0.0
+  set restitch_crossings($kind) 0
+}
+
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set members [restitch_members $restitch_block $chain]
   if {[llength $members] < 3} {
     puts "restitch: chain $chain has [llength $members] flops, left as stitched"
     continue
   }
+
+  # Leaf, clock gate and place of every flop
+  set leaf [dict create]
+  set subtree [dict create]
+  set place [dict create]
+  foreach flop $members {
+    set clock [[$flop findITerm CLK] getNet]
+    dict set leaf $flop [$clock getName]
+    dict set subtree $flop [restitch_subtree $clock]
+    dict set place $flop [restitch_center $flop]
+  }
+
+  # Walk within the window. A flop passed over for a whole window is taken
+  # next, so the chain keeps its stitched course and its ends.
   set first [lindex $members 0]
   set last [lindex $members end]
-
-  # Leaves and their clock gates
-  set leaves [dict create]
-  set subtree [dict create]
-  foreach flop $members {
-    set leaf [[$flop findITerm CLK] getNet]
-    dict set subtree $flop [restitch_subtree $leaf]
-  }
-  foreach flop [lrange $members 1 end-1] {
-    dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
-  }
-
-  # Leaves in order: stay under the current clock gate while it has leaves,
-  # then go to the nearest leaf of any gate
+  set remaining [lrange $members 1 end-1]
   set order [list $first]
-  set here [restitch_center $first]
-  set gate [dict get $subtree $first]
-  while {[dict size $leaves] > 0} {
-    set best ""
-    dict for {leaf flops} $leaves {
-      set same [expr {[dict get $subtree [lindex $flops 0]] eq $gate}]
-      foreach flop $flops {
-        set cost [expr {[restitch_distance $here [restitch_center $flop]] + ($same ? 0 : 1000000000)}]
-        if {$best eq "" || $cost < [lindex $best 0]} {
-          set best [list $cost $leaf]
+  set here $first
+  set passed 0
+  while {[llength $remaining] > 0} {
+    set pick 0
+    if {$passed < $restitch_window} {
+      set best ""
+      set window [lrange $remaining 0 [expr {$restitch_window - 1}]]
+      for {set index 0} {$index < [llength $window]} {incr index} {
+        set flop [lindex $window $index]
+        set cost [restitch_distance [dict get $place $here] [dict get $place $flop]]
+        if {[dict get $leaf $flop] ne [dict get $leaf $here]} {
+          incr cost $restitch_leaf_cost
+        }
+        if {[dict get $subtree $flop] ne [dict get $subtree $here]} {
+          incr cost $restitch_gate_cost
+        }
+        if {$best eq "" || $cost < $best} {
+          set best $cost
+          set pick $index
         }
       }
     }
-    set leaf [lindex $best 1]
-    set flops [dict get $leaves $leaf]
-    dict unset leaves $leaf
-
-    # Nearest neighbour within the leaf
-    while {[llength $flops] > 0} {
-      set nearest 0
-      set shortest ""
-      for {set index 0} {$index < [llength $flops]} {incr index} {
-        set length [restitch_distance $here [restitch_center [lindex $flops $index]]]
-        if {$shortest eq "" || $length < $shortest} {
-          set shortest $length
-          set nearest $index
-        }
-      }
-      set flop [lindex $flops $nearest]
-      set flops [lreplace $flops $nearest $nearest]
-      lappend order $flop
-      set here [restitch_center $flop]
-      set gate [dict get $subtree $flop]
-    }
+    set passed [expr {$pick == 0 ? 0 : $passed + 1}]
+    set here [lindex $remaining $pick]
+    set remaining [lreplace $remaining $pick $pick]
+    lappend order $here
   }
   lappend order $last
 
-  # Wire and subtree crossings before and after
+  # Wire and gate crossings before and after
   foreach {list kind} [list $members before $order after] {
     for {set index 1} {$index < [llength $list]} {incr index} {
       set from [lindex $list [expr {$index - 1}]]
       set to [lindex $list $index]
-      set length [expr {double([restitch_distance [restitch_center $from] [restitch_center $to]]) / $restitch_dbu}]
-      set restitch_$kind [expr {[set restitch_$kind] + $length}]
+      set restitch_wire($kind) [expr {$restitch_wire($kind) + \
+        double([restitch_distance [dict get $place $from] [dict get $place $to]]) / $restitch_dbu}]
       if {[dict get $subtree $from] ne [dict get $subtree $to]} {
-        incr restitch_crossings_$kind
+        incr restitch_crossings($kind)
       }
     }
   }
@@ -178,5 +177,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     error "restitch: chain $chain does not read back in its new order"
   }
 }
-puts [format "restitch: %d links across clock gates before, %d after; %.0f um of chain wire before, %.0f um after" \
-  $restitch_crossings_before $restitch_crossings_after $restitch_before $restitch_after]
+foreach kind {before after} {
+  puts [format "restitch: %s, %.0f um of chain wire, %d links across clock gates" \
+    $kind $restitch_wire($kind) $restitch_crossings($kind)]
+}
