@@ -102,7 +102,7 @@ reason = "the scan plan's lockup latches (DLLx1) hold each chain that crosses be
 # scan plan sets apart from the TAP's registers on tck. In shift they share
 # tck with those registers and come about 1 ns after them at SS.
 [[timing.offset]]
-name = ["g_part?0?.g_scan*.g_earlier.u_latch*"]
+name = ["g_part*0*.g_scan*.g_earlier.u_latch*"]
 reason = "the scan plan clocks u_part0's outgoing lockup latches from its own shift group's tap, which reaches them about 1 ns after the TAP's registers on tck at SS; the stagger between shift groups is the design's, and the latches hold each chain for half a test period"
 
 # AXI read fields that the specification fixes: INCR bursts of 32-byte beats,

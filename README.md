@@ -11,39 +11,39 @@ four-pixel words. It is built in ASAP7 at 1.06 GHz (943 ps at SS, 0.63 V,
 100 C) with staggered scan shift, hardened as `eac_part` (placed four times)
 and `eac_top`.
 
-<img src="runs/images/r10_top_routed.png" width="480" alt="eac_top routed">
+<img src="runs/images/r14_top_routed.png" width="480" alt="eac_top routed">
 
-*`eac_top` after detailed route (run r10): the four partitions in a row
-(drawn as their abstracts), the spine with its four upright SRAMs below.*
+*`eac_top` after detailed route (run r14): the four partitions in a row
+(drawn as their abstracts), the spine with its cells and its four upright
+SRAMs below. `runs/r14_top_routed.rst` has a close-up of the spine.*
 
-**Status: not signed off.** The RTL is frozen (see below). Both levels
-have been taken to GDS and through the whole sign-off once, and the figures
-in the table below come from those runs unless a row names a later one: the
-partition's r08 (flow of commit 186d9f8) and the top's r10 on r08's views
-(flow of commit 8a02b13).
+**Status: not signed off.** Both levels have been taken to GDS and through
+the whole sign-off: the partition in r08 (flow of commit 186d9f8) and the
+top in r14 on r08's partition views (commit 5161342). The figures in the
+table below come from those runs unless a row names another one.
 
-Closed, by the sign-off: routing, DRC and LVS of the partition, LVS of the
-top, IR of both levels (at the specification's SRAM power on the top),
-crossings, gate-level simulation, coverage, mutants, equivalence, power,
-grid, parasitics, corners and constraints; by our own checks: scan shift
-through all 76 chains, the four-state reset check, SLVT share, shift-mode
-and flat functional IR, and the floorplan and scan rules.
+Closed, by the sign-off: routing, DRC and LVS of the partition, routing and
+LVS of the top, IR of the partition, crossings, gate-level simulation,
+coverage, mutants, equivalence, grid, parasitics, corners and constraints;
+by our own checks: scan shift through all 76 chains, the four-state reset
+check, SLVT share, shift-mode and flat functional IR (on r10), and the
+floorplan and scan rules.
 
 Open, each in `signoff/pending` with its figure and reason: setup, hold,
 slew, port skew and clock slew of both levels, shift-group skew in both,
-the top's V6 DRC and 5 routing markers, and flat timing across the
-hierarchy. The partition's misses come from its clock tree, which r12
-rebuilt: SRAM clocks at their pins, chains reordered by clock leaf and
-clocks free to use M3. At r12's global route, setup reads -36.4 ps at SS
-and hold -37.4 ps at FF and -50.7 ps at SS, against r08's -111.6, -90.8 and
--36.1 ps at the same stage, with half the hold buffers. Its detailed route
-converged slowly and was stopped at 688 markers after six iterations,
-before any sign-off. The top's test-mode
-hold, shift-group skew and V6 vias were mended at global route in r13
-(shift and capture hold at SS +11.4 ps, top group spread 100.9 ps at SS),
-and have not yet been routed. The fill bus into the partitions still fails
-flat timing; design review D2 gives the register copies that would remove
-it, which need two more top scan chains.
+the top's M5.W.3 DRC class, flat timing across the hierarchy, and the
+top's power and IR, whose r14 run took no partition power because the
+partition's own sign-off was not where the top's run looked for it. The
+top routed clean in r14, its shift and capture hold at SS went from -183
+ps (r10) to -37.4 ps, and its V6 via class is gone. The pixel port's skid
+register (commit a927f5b, design review D12) removes the top's FF hold
+misses but is not yet in a run. The partition's clock tree was rebuilt in
+r12 and its chain order and placement in r16, which at global route reads
+setup -50.2 ps at SS and hold +21.8 ps at SS and +2.0 ps at FF (r08 there:
+-111.6, -36.1 and -90.8 ps); its detailed route is described in
+`runs/r16_part_routability.rst`. The fill bus into the partitions still
+fails flat timing; design review D2 gives the register copies that would
+remove it, which the top's 8 chains of 500 cannot take.
 
 ## Targets and results
 
@@ -71,16 +71,16 @@ it, which need two more top scan chains.
 | SLVT share, top | <= 32% of cells | 13.84% of 31,920 cells (routed) | `make slvt-top`, r10 |
 | Floorplan: partitions in a row, channels under 10 um | 6 um channels | met, checked | r03 |
 | SRAMs | 36 | 36 (8 per partition, 4 in the top) | RTL |
-| Scan chains | <= 500 flops, one shift group each | partition: 17 chains of at most 437 (r08); top: 8 chains of at most 478; all 76 shifted through from the TAP on the routed netlists of both levels, 33,488 scan flops, 15,560 bits, 0 wrong | `make scan-part`, `make scan-top`, r08, r10 |
-| Core clock at SS, top routed and extracted (sign-off, r08 partition views) | setup >= 0 | -45.2 ps, 99 of 10,842 endpoints, fill bus into `u_part3` | r10 |
-| Hold, top, every mode (sign-off) | >= 0 | shift SS -183.5 ps and capture SS -183.1 ps (`scan_in[71]` into a `u_regs` scan input), func FF -16.5 ps | r10 |
-| Top detailed route and GDS | clean | 5 markers, M3 spacing to VSS in the spine | r10 |
-| Top DRC and LVS (sign-off, on the GDS of `flow/top/stream.py`) | clean | LVS pass (metal and vias traced to the pins); DRC: V6.S.1-2-3 92,022 in the core grid's via stacks (deck on 311 of 1,554 windows) | r10 |
-| Static IR, top share at workload power (sign-off, spine SRAMs at the specification's 3.71 mW; an estimate) | <= 2.0% | VDD 1.80%, VSS 1.70% | r10, `ir` run again with `macro_mw` |
-| Skew within the top's shift group | < 100 ps | 299.8 ps at SS, 221.5 ps at FF | `make shift-skew-top`, r10 |
+| Scan chains | <= 500 flops, one shift group each | partition: 17 chains of at most 437 (r08); top: 8 chains of at most 478; all 76 shifted through from the TAP on the routed netlists of both levels, 33,488 scan flops, 15,560 bits, 0 wrong | `make scan-part`, `make scan-top`, r08, r14 |
+| Core clock at SS, top routed and extracted (sign-off, r08 partition views) | setup >= 0 | -35.8 ps, 96 of 10,842 endpoints, `m_axi_rdata[150]` into `u_axi_read` | r14 |
+| Hold, top, every mode (sign-off) | >= 0 | shift and capture SS -37.4 ps (into a reset synchronizer's scan input), FF -28.9 ps and func FF -23.7 ps (`pix_ready` into a line buffer SRAM, removed by commit a927f5b) | r14 |
+| Top detailed route and GDS | clean | 0 markers after 9 iterations (sign-off `routing` pass) | r14 |
+| Top DRC and LVS (sign-off, on the GDS of `flow/top/stream.py`) | clean | LVS pass (metal and vias traced to the pins); DRC: M5.W.3, 74 markers under the partitions (deck on 311 of 1,554 windows), V6 class gone | r14 |
+| Static IR, top share at workload power (sign-off, spine SRAMs at the specification's 3.71 mW; an estimate) | <= 2.0% | VDD 1.80%, VSS 1.70% (r14's run took no partition power and is not counted) | r10, `ir` run again with `macro_mw` |
+| Skew within the top's shift group | < 100 ps | 130.7 ps at SS, 92.9 ps at FF | `make shift-skew-top`, r14 |
 | Static IR in shift, 50% flop toggle, bumps to partition cells | < 3% per rail | VDD 1.24%, VSS 1.14% (routed top r10, partition r08; SRAMs at the specification's figures scaled to the test clock; estimates) | `make shift-ir`, `runs/ir_reports.rst` |
 | Static IR at 1.25 times the workload, bumps to partition cells | < 3% per rail | VDD 2.26%, VSS 2.19% (routed top r10, partition r08; each level's cells at their sign-off workload power, SRAMs at the specification's figures; estimates) | `make flat-ir`, `runs/ir_reports.rst` |
-| Flat timing across the hierarchy, every mode, SS and FF | slack >= 0 | func setup -254.3 ps SS (fill bus into the partitions), hold -68.6 ps FF inside the partitions, shift hold -201.8 ps and capture hold -193.4 ps at SS | `make flat-timing`, r10 |
+| Flat timing across the hierarchy, every mode, SS and FF | slack >= 0 | at SS: func setup -121.6 ps (ray and fill ports into `u_part0`), shift and capture hold -37.4 ps, hold -27.9 ps inside the partitions; FF not run on r14 (r10: hold -68.6 ps inside the partitions) | `make flat-timing`, r14 |
 | Four-state reset check | no unknown control output | pass, both levels | `make fourstate` |
 | Top crossings and RTL match (sign-off checks) | pass | pass (r07) | r07 |
 
@@ -94,9 +94,11 @@ upright (the router finds no pin access with them turned R90).
 ## RTL freeze
 
 The RTL is frozen at commit 27d7d80 (`rtl/` as of that commit), the RTL of
-the first full pass (r08, r09). The runs that followed it called for no RTL
-change: their misses are in the clock trees, the ECO stage and the top's
-routing. Coverage at the freeze, from the sign-off's `coverage` check in
+the first full pass (r08, r09). One RTL change has followed it: commit
+a927f5b gives the top's pixel port a one-word skid register, because r13 and
+r14 showed `pix_ready` into the line buffer SRAMs missing setup at SS and
+hold at FF on the same path (design review D12). With it the top bench
+reaches lines 98.6% and branches 97.9%. Coverage at the freeze, from the sign-off's `coverage` check in
 `make bench-part` and `make bench-top` (CI run on commit 4574885): partition
 lines 100% (606 of 606) and branches 99.1% (224 of 226), top lines 98.5%
 (1,208 of 1,226) and branches 97.4% (555 of 570), against 90% each, with no
