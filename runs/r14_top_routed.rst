@@ -50,7 +50,8 @@ Hold, func SS / FF              -- / -16.5 ps      -4.5 ps / -23.7 ps
 Hold, shift SS / FF             -183.5 / -76.6 ps  -37.4 / -28.9 ps
 Hold, capture SS / FF           -183.1 / -76.5 ps  -37.4 / -28.9 ps
 Slew pins over, SS / TT / FF    221 / 76 / 98      238 / 55 / 69
-IR                              pass (1.80%)       pass
+IR, worst rail                  1.80%              1.80%
+Power at the workload           226.5 mW           230.1 mW
 =============================== ================== ==================
 
 The worst paths have moved. Setup at SS now starts at ``m_axi_rdata[150]``
@@ -66,6 +67,13 @@ the GDS. A new class took its place: 74 M5.W.3 markers (an M5 shape
 running east-west whose width is an even multiple of the minimum) on the
 deck's 311 windows, all at x = 337.9 to 338.2 um and y = 85.1 to 85.9 um,
 just under the partitions. They have not been traced to their source.
+
+The first run found no sign-off of the partition where it looked, so it
+counted no partition power (24.4 mW in all) and its ``levels`` check failed.
+With r08's partition run in reach, ``--only power,ir,levels,clocks``
+counted each partition at that run's 51.44 mW: 230.1 mW, IR 1.80% on the
+worse rail against 2.0% (an estimate, with the SRAMs at Liberty's power and
+``macro_mw``), and ``levels`` open on the partition's own OPEN verdict.
 
 The ``clocks`` check stopped with an error, because the
 ``[[timing.offset]]`` pattern ``g_part?0?.g_scan*.g_earlier.u_latch*``

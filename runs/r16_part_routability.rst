@@ -65,7 +65,7 @@ Iteration r08      r12      r16
 1         3,616    4,940    4,109
 2         2,914    3,942    3,238
 3         427      1,297    624
-4         56       912      --
+4         56       912      291
 ========= ======== ======== ========
 
 It follows r08 far more closely than r12 did. It was still running when

@@ -23,7 +23,7 @@ top in r14 on r08's partition views (commit 5161342). The figures in the
 table below come from those runs unless a row names another one.
 
 Closed, by the sign-off: routing, DRC and LVS of the partition, routing and
-LVS of the top, IR of the partition, crossings, gate-level simulation,
+LVS of the top, IR of both levels, crossings, gate-level simulation,
 coverage, mutants, equivalence, grid, parasitics, corners and constraints;
 by our own checks: scan shift through all 76 chains, the four-state reset
 check, SLVT share, shift-mode and flat functional IR (on r10), and the
@@ -31,9 +31,7 @@ floorplan and scan rules.
 
 Open, each in `signoff/pending` with its figure and reason: setup, hold,
 slew, port skew and clock slew of both levels, shift-group skew in both,
-the top's M5.W.3 DRC class, flat timing across the hierarchy, and the
-top's power and IR, whose r14 run took no partition power because the
-partition's own sign-off was not where the top's run looked for it. The
+the top's M5.W.3 DRC class, and flat timing across the hierarchy. The
 top routed clean in r14, its shift and capture hold at SS went from -183
 ps (r10) to -37.4 ps, and its V6 via class is gone. The pixel port's skid
 register (commit a927f5b, design review D12) removes the top's FF hold
@@ -76,7 +74,7 @@ remove it, which the top's 8 chains of 500 cannot take.
 | Hold, top, every mode (sign-off) | >= 0 | shift and capture SS -37.4 ps (into a reset synchronizer's scan input), FF -28.9 ps and func FF -23.7 ps (`pix_ready` into a line buffer SRAM, removed by commit a927f5b) | r14 |
 | Top detailed route and GDS | clean | 0 markers after 9 iterations (sign-off `routing` pass) | r14 |
 | Top DRC and LVS (sign-off, on the GDS of `flow/top/stream.py`) | clean | LVS pass (metal and vias traced to the pins); DRC: M5.W.3, 74 markers under the partitions (deck on 311 of 1,554 windows), V6 class gone | r14 |
-| Static IR, top share at workload power (sign-off, spine SRAMs at the specification's 3.71 mW; an estimate) | <= 2.0% | VDD 1.80%, VSS 1.70% (r14's run took no partition power and is not counted) | r10, `ir` run again with `macro_mw` |
+| Static IR, top share at workload power (sign-off, spine SRAMs at the specification's 3.71 mW; an estimate) | <= 2.0% | 1.80% on the worse rail, each partition at its own run's 51.44 mW (r10: VDD 1.80%, VSS 1.70%) | r14 |
 | Skew within the top's shift group | < 100 ps | 130.7 ps at SS, 92.9 ps at FF | `make shift-skew-top`, r14 |
 | Static IR in shift, 50% flop toggle, bumps to partition cells | < 3% per rail | VDD 1.24%, VSS 1.14% (routed top r10, partition r08; SRAMs at the specification's figures scaled to the test clock; estimates) | `make shift-ir`, `runs/ir_reports.rst` |
 | Static IR at 1.25 times the workload, bumps to partition cells | < 3% per rail | VDD 2.26%, VSS 2.19% (routed top r10, partition r08; each level's cells at their sign-off workload power, SRAMs at the specification's figures; estimates) | `make flat-ir`, `runs/ir_reports.rst` |
