@@ -79,9 +79,22 @@ The ``clocks`` check stopped with an error, because the
 ``[[timing.offset]]`` pattern ``g_part?0?.g_scan*.g_earlier.u_latch*``
 matched no register: a register is named down to its cell
 (``g_part[0].g_scan[0].g_earlier.u_latch/u_cell``). The pattern now
-names the cell. The check was started again on its own and stopped to
-keep memory for the partition's route, so r14 has no clock figures (skew,
-port skew, clock slew).
+reads ``g_part*0*.g_scan*.g_earlier.u_latch*`` and matches u_part0's 17
+latches. ``--only clocks`` then passed 24 of 30 items:
+
+=============================== ================== ==================
+Figure                          r10                r14
+=============================== ================== ==================
+Port skew, func SS              143.9 ps (394)     117.8 ps (34)
+Port skew, func TT              --                 51.4 ps (9)
+Port skew, shift (tck) SS       704.6 ps           305.7 ps (7 of 7)
+Clock pin slew, TT              167.6 ps (55)      67.8 ps (2)
+=============================== ================== ==================
+
+The func port skew is led by ``u_part2``'s incoming lockup latches (1.076
+ns against a mean of 0.959 ns), and the shift port skew by the TAP's own
+state register, which is clocked 306 ps ahead of the mean of the port
+registers on ``tck``.
 
 Own checks
 ----------

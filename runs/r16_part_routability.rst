@@ -66,6 +66,7 @@ Iteration r08      r12      r16
 2         2,914    3,942    3,238
 3         427      1,297    624
 4         56       912      291
+5         24       688      84
 ========= ======== ======== ========
 
 It follows r08 far more closely than r12 did. It was still running when

@@ -138,7 +138,7 @@ and scan rule check, the top's synthesis with `signoff run --early` on its
 netlist, and the project's own checks (four-state reset check, SLVT share,
 scan shift through every partition chain), each with the bad input that it
 must reject. The simulations and the flow run side by side, two jobs at
-once, and the own checks follow. A clean clone of a927f5b with an empty
+once, and the own checks follow. A clean clone of 97b127d with an empty
 HOME passed in 19 minutes on 15 cores, beside a partition route (48 minutes
 before the split).
 
