@@ -62,15 +62,23 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Lockup latches of the top group off the tree builder
+# Lockup latches off the tree builder
 # They open on the falling edge, so they are fed apart once the flops are
-# balanced (see below).
+# balanced (see below): the top group's incoming latches from the top
+# group's tree, u_part0's and u_part1's outgoing latches from their
+# partition's clock feed. Left on the feed, the builder balanced the
+# outgoing latches against the partition's insertion delay and u_part1's
+# opened 55 ps after their target (r17).
 set latch_pins {}
+set latch_roots {}
 foreach inst [$block getInsts] {
-  if {[string match DLL* [[$inst getMaster] getName]] && [clock_root $inst] eq [lindex $scan_group_roots 0]} {
+  if {![string match DLL* [[$inst getMaster] getName]]} continue
+  set root [clock_root $inst]
+  if {$root eq [lindex $scan_group_roots 0] || [string match u_test_clocks/gen_part* $root]} {
     set pin [$inst findITerm CLK]
     $pin disconnect
     lappend latch_pins $pin
+    dict set latch_roots $pin $root
   }
 }
 
@@ -128,20 +136,6 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 foreach root $scan_group_roots {
   leaf_balance $root
-}
-
-# Partition feed trees
-# u_part0's and u_part1's outgoing lockup latches hang on their partition's
-# clock feed, which gets no leaf balance, along the partition's south edge.
-# One leaf of 99.9 um there reached 67.8 ps at TT (r14).
-set feed_roots {}
-foreach inst [$block getInsts] {
-  if {[string match DLL* [[$inst getMaster] getName]] && [string match u_test_clocks/gen_part* [clock_root $inst]]} {
-    dict set feed_roots [clock_root $inst] 1
-  }
-}
-foreach root [dict keys $feed_roots] {
-  split_slow_leaves $root
 }
 
 # SRAMs on the register tree
@@ -315,6 +309,24 @@ proc delay_root {driver pins target prefix {edge rise}} {
     set now [mean_arrival $pins $edge]
     set step [expr {max(5.0, ($now - $before) / $count)}]
   }
+  # A round can overshoot: u_part3's clock pin came out 83 ps after its
+  # target, a group of latches 39 ps after theirs (r17). The newest buffers
+  # are taken out again while the mean stays more than half a step late.
+  while {[llength $buffers] && $now - $target > $step / 2} {
+    set last [lindex $buffers end]
+    set buffers [lrange $buffers 0 end-1]
+    set input [[$last findITerm A] getNet]
+    set output [[$last findITerm Y] getNet]
+    set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $output
+    incr added -1
+    set now [mean_arrival $pins $edge]
+  }
   # The resizer must leave the chain alone, and global_connect skips a held
   # cell, so the supplies are joined first.
   global_connect
@@ -431,27 +443,64 @@ delay_root u_test_clocks/u_top_reg_mux/u_merge [kind_pins {{register flop} {regi
 # A DLLx1 opens on the falling edge, and sign-off times its port skew there,
 # while the flops count by their rising edge. Balanced by the rising edge,
 # u_part2's and u_part3's incoming latches opened 94 to 118 ps after the
-# flops' mean at SS (r14). Each cluster of incoming latches along a
-# partition's south edge gets a tree buffer at its centre, fed from the
-# nearest net of the top group's tree whose falling edge leads the target by
-# the feed lead. Every latch leaf then gets delay buffers until its mean
-# falling arrival meets the flops' mean rising arrival plus latch_fall_offset.
+# flops' mean at SS (r14). Each cluster of latches along a partition's south
+# edge gets a tree buffer at its centre, fed from the nearest net of its own
+# clock whose falling edge leads the target by the feed lead: the top
+# group's tree for the incoming latches, the partition's clock feed (the
+# cells from its multiplexer to its clock pin) for the outgoing ones. Every
+# latch leaf then gets delay buffers until its mean falling arrival meets
+# the flops' mean rising arrival plus latch_fall_offset.
 set latch_target [expr {[mean_arrival [kind_pins {{core flop} {core gated flop}}]] + $latch_fall_offset}]
+proc leads_target {inst} {
+  global latch_target latch_feed_lead
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  expr {[latency [sta::find_pin "[$inst getName]/Y"] fall] <= $latch_target - $latch_feed_lead}
+}
 set feeds {}
 foreach inst [$block getInsts] {
   if {![string match $clock_buffer [[$inst getMaster] getName]] || [ungated_root $inst] ne [lindex $scan_group_roots 0]} continue
-  if {[latency [sta::find_pin "[$inst getName]/Y"] fall] <= $latch_target - $latch_feed_lead} {
+  if {[leads_target $inst]} {
     lappend feeds $inst
   }
+}
+dict set root_feeds [lindex $scan_group_roots 0] $feeds
+# A partition's feed, from its clock pin up to its multiplexer
+proc feed_chain {index} {
+  global part_master part_name_pattern
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $part_master && [regexp $part_name_pattern [$inst getName] -> found]
+        && $found == $index} {
+      set net [[$inst findITerm clk] getNet]
+    }
+  }
+  set chain {}
+  while {[set driver [driver_of $net]] ne ""} {
+    lappend chain $driver
+    if {![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
 }
 set groups {}
 foreach pin $latch_pins {
   regexp $part_name_pattern [[$pin getInst] getName] -> index
-  dict lappend groups $index $pin
+  set root [dict get $latch_roots $pin]
+  dict lappend groups [list $index $root] $pin
+  if {![dict exists $root_feeds $root]} {
+    set chain [feed_chain $index]
+    if {[[lindex $chain end] getName] ne $root} {
+      error "cts: u_part$index's clock feed does not lead to $root"
+    }
+    dict set root_feeds $root [lmap inst $chain {expr {[leads_target $inst] ? $inst : [continue]}}]
+  }
 }
 set latch_leaves {}
 set number 0
-dict for {index pins} $groups {
+dict for {key pins} $groups {
+  lassign $key index root
+  set feeds [dict get $root_feeds $root]
   set clusters {}
   set cluster {}
   foreach entry [lsort -integer -index 1 [lmap pin $pins {list $pin [lindex [[$pin getInst] getLocation] 1]}]] {
@@ -489,7 +538,7 @@ dict for {index pins} $groups {
       list [expr {abs($fx / $dbu - $x) + abs($fy / $dbu - $y)}] $feed
     }]]
     if {![llength $ranked]} {
-      error "cts: no net of the top group's tree leads [format %.1f $latch_target] ps by $latch_feed_lead ps"
+      error "cts: no net of $root's tree leads [format %.1f $latch_target] ps by $latch_feed_lead ps"
     }
     set relay [odb::dbInst_create $block [$db findMaster $clock_buffer] "latch_clock_relay_$number"]
     set relay_net [odb::dbNet_create $block "latch_clock_relay_$number"]
@@ -531,12 +580,6 @@ dict for {index pins} $groups {
   }
 }
 detailed_placement
-foreach root [dict keys $feed_roots] {
-  foreach inst [tree_sinks $root] {
-    set driver [driver_of [[$inst findITerm CLK] getNet]]
-    dict lappend latch_leaves $driver [sta::find_pin "[$inst getName]/CLK"]
-  }
-}
 dict for {driver pins} $latch_leaves {
   set held [$driver isDoNotTouch]
   $driver setDoNotTouch 0
