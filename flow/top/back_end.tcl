@@ -44,8 +44,12 @@ set delay_buffer_limit     60
 # BUFx2 after a tree buffer adds about 50 ps at SS.
 set delay_min_gap          25.0
 
-# Tree buffers along a partition's clock feed, one every so many um
+# Tree buffers along a partition's clock feed, one every so many um. The
+# feeds set how late the partitions are clocked, and so how long every tree
+# of the top must be. Over u_part0's 625 um a stage took about 54 ps at SS
+# in LVT (a first try of r20) and takes about 39 ps in SLVT.
 set part_clock_step        80.0
+set part_feed_buffer       BUFx12f_ASAP7_75t_SL
 
 # Port buffers
 set port_input_buffer  BUFx2_ASAP7_75t_L

@@ -110,6 +110,23 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Partition clock pins off the tree builder
+# With the pins on it, the builder's latency balancer read the partitions'
+# longest tree path from their views and delayed the top's multiplexer by
+# 27 buffers (440 ps) and the partition branches by 6 to 12 more, so the
+# core flops came 1,075 ps after clk at SS (r19) and the 5% derates opened
+# over 100 ps on every path between the top and a partition. The pins are
+# put back after the tree, fed along the way, and the top's trees are
+# brought to them below.
+set part_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $part_master} {
+    set pin [$inst findITerm clk]
+    lappend part_clock_pins [list $pin [$pin getNet]]
+    $pin disconnect
+  }
+}
+
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
@@ -127,6 +144,53 @@ if {$line_after ne $line_before} {
   error "cts: the tree builder changed the delay line"
 }
 puts "cts: delay line unchanged, [dict size $line_after] nets"
+foreach entry $part_clock_pins {
+  lassign $entry pin net
+  $pin connect $net
+}
+
+# The builder's delay buffers ahead of the partition multiplexers
+# With the partition pins off, the latency balancer still delayed each
+# partition multiplexer's branch to the top's tree, 25 buffers (430 ps)
+# ahead of u_part0's (r20's second try). Every delay buffer whose loads,
+# through buffers, are only partition multiplexers is taken out.
+proc mux_terminals {inst} {
+  set found {}
+  set pending [list [[$inst findITerm Y] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[string match BUF* [[$load getMaster] getName]]} {
+        lappend pending [[$load findITerm Y] getNet]
+      } else {
+        lappend found [$load getName]
+      }
+    }
+  }
+  return $found
+}
+set mux_delays {}
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [lindex [split [$inst getName] /] end]]} continue
+  set terminals [mux_terminals $inst]
+  if {[llength $terminals] && [llength [lsearch -all -inline -not -glob $terminals {u_test_clocks/gen_part*u_mode_mux/*}]] == 0} {
+    lappend mux_delays $inst
+  }
+}
+foreach inst $mux_delays {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+puts "cts: [llength $mux_delays] of the builder's delay buffers taken from ahead of the partition multiplexers"
 
 # Leaf balance
 # The tree's buffers are legalized first, because a buffer inserted by its
@@ -374,7 +438,7 @@ foreach inst [$block getInsts] {
       set x [expr {($x0 + ($x1 - $x0) * $i / ($count + 1.0)) / $dbu}]
       set y [expr {($y0 + ($y1 - $y0) * $i / ($count + 1.0)) / $dbu}]
       set name part${index}_clock_feed_$i
-      insert_buffer -net [[[$driver findITerm Y] getNet] getName] -buffer_cell $clock_buffer -location [list $x $y] \
+      insert_buffer -net [[[$driver findITerm Y] getNet] getName] -buffer_cell $part_feed_buffer -location [list $x $y] \
         -buffer_name $name -net_name ${name}_net
       foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
         if {[$iterm isInputSignal]} {
@@ -410,10 +474,8 @@ dict for {index feed} $part_feeds {
   }
 }
 
-# The tree builder already delays the partition pins and the core tree
-# against each other, counting the views' longest tree path. The core tree
-# is topped up here if it stays short of the partitions' mean pin arrival
-# plus the middle of their insertion. The register tree is brought to the
+# The core tree is delayed at its multiplexer to the partitions' mean pin
+# arrival plus the middle of their insertion. The register tree is brought to the
 # core tree's insertion below its multiplexer, since both start at tap 2 in
 # the test modes. Counted from the ports, as at first, the register flops
 # came out 1 ns after the core flops in shift and capture (r07).
