@@ -514,8 +514,11 @@ delay_root u_test_clocks/u_top_reg_mux/u_merge [kind_pins {{register flop} {regi
 # the flops' mean rising arrival plus latch_fall_offset.
 set latch_target [expr {[mean_arrival [kind_pins {{core flop} {core gated flop}}]] + $latch_fall_offset}]
 proc leads_target {inst} {
-  global latch_target latch_feed_lead
-  if {![string match BUF* [[$inst getMaster] getName]]} {
+  global latch_target latch_feed_lead clock_buffer part_feed_buffer
+  # Tree buffers only: a relay on one of the BUFx2 of a partition's delay
+  # chain slowed that stage and left u_part1's clock pin about 100 ps after
+  # the others (r20).
+  if {[[$inst getMaster] getName] ni [list $clock_buffer $part_feed_buffer]} {
     return 0
   }
   expr {[latency [sta::find_pin "[$inst getName]/Y"] fall] <= $latch_target - $latch_feed_lead}
