@@ -26,6 +26,8 @@ r15 eac_part GRT, overflow  -67.2    -673     -17.5     GRT-0116 --  18,662 die 
 r16 eac_part route, stopped -50.2    -380     +2.0      0        42  18,662 die  r16_part_routability.rst
 r17 eac_top  route, lost    -51.2    -145     -27.5     0        0   --          r17_top_latch_edges.rst
 r18 eac_part global route   -33.0    -146     -1.8      0        --  18,662 die  r18_part_tag_gates.rst
+r19 eac_top  test hold, GRT -12.2    -31      -27.2     0        --  --          r19_top_outgoing_latches.rst
+r20 eac_top  test hold, GRT -28.7    -53      -7.4      0        --  --          r20_top_short_tree.rst
 === ======== ============== ======== ======== ========= ======== === =========== ===================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
