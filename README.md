@@ -42,16 +42,20 @@ clock buffer and reads setup -33.0 ps and hold -1.8 ps at global route; it
 has not been routed in detail (`runs/r18_part_tag_gates.rst`). The top of r17 carries the pixel port's
 skid register (commit a927f5b, design review D12), lockup latches fed by
 their falling edge, tap 0 of the shift delay line as a clock of its own and
-the grid fix for M5.W.3; at global route its incoming latches sit 13 to 56
-ps after the flops' mean at SS (r14: 127 to 145 ps, both estimates on
-placement-style parasitics) and the FF hold class
-of `pix_ready` is gone (`runs/r17_top_latch_edges.rst`). r17 routed to 0
-markers after 15 iterations, but its routed database was lost before it was
-written, so it has no sign-off. The fill bus into
-the partitions still fails flat timing; design review D2 gives the register
-copies that would remove it, which the top's 8 chains of 500 cannot take.
-The AXI read data inputs miss setup at SS behind hold buffers that the
-port budgets force on a 1 ns tree (r17 record).
+the grid fix for M5.W.3 (`runs/r17_top_latch_edges.rst`); it routed to 0
+markers, but its routed database was lost before it was written. r19 feeds
+the partitions' outgoing latches from their own clock feeds, and r20 takes
+the partition clock pins off the tree builder, whose latency balance had
+delayed the top's whole tree by 440 ps to match the partitions' longest
+tree path: the core flops' mean clock arrival at SS falls from 1,148 to 873
+ps, func hold passes at both corners at the test-mode hold stage, and every
+lockup latch lies within 35 ps of the mean on the global-route estimate
+(`runs/r19_top_outgoing_latches.rst`, `runs/r20_top_short_tree.rst`). r19
+and r20 are not routed, so the top's figures below are still r14's. The
+fill bus into the partitions still fails flat timing and leads the top's
+setup at global route (-28.7 ps in r20, a 1.31 ns edge at the partition
+pin); design review D2 gives the register copies that would remove it,
+which the top's 8 chains of 500 cannot take.
 
 ## Targets and results
 
