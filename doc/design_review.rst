@@ -317,7 +317,10 @@ that motivated each one.
        setup unchanged at -16.3 ps. On the routed partition's views (r10) the
        capture repair stopped at -109 ps (RSZ-0064), and the sign-off reads
        capture hold -183.1 ps at SS, led by ``scan_in[71]`` into a
-       ``u_regs`` scan input, which no repair takes: still open
+       ``u_regs`` scan input, which no repair takes: still open. r20 at the
+       test-mode hold stage (global route, r08's views), with the top's tree
+       275 ps shorter: capture hold +21.6 ps at SS and -7.4 ps at FF; not yet
+       routed
    * - D11
      - At the tree stage of r12, 5,189 of the partition's 7,399 flop-to-flop
        scan links in location order ran between the subtrees of two clock
