@@ -6,6 +6,9 @@
 set clock_buffer           BUFx12_ASAP7_75t_L
 set clock_cluster_size     16
 set clock_cluster_diameter 40
+# A clock gate with at most this many flops drives one buffer for each leaf's
+# worth of them in place of the builder's subtree.
+set gated_leaf_limit       32
 set clock_wire_layer       M5
 
 # Subtree balancing

@@ -43,15 +43,23 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
 # each) lie interleaved in the same rows, so their buffers and clock wires
 # stacked in one spot, where r16's detailed route stalled at 42 markers. A
 # gate with no more flops than a leaf takes keeps one buffer at their centre.
+# The 48 pixel fields (30 flops each, every field spread over some 60 x 20 um
+# by the output multiplexer's bit slices) kept a root buffer beside each gate
+# and four leaf buffers, 240 BUFx12 in the same rows, and r18's route stalled
+# there at 36 markers, between the gates' outputs and their root buffers. A
+# gate with up to gated_leaf_limit flops drives one buffer for each leaf's
+# worth of them, its flops split at the median along their longer side.
 proc gated_subtree {net} {
   set buffers {}
   set sinks {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || ([string match INV* $master] && [[$inst findITerm Y] getNet] eq "NULL")} {
       lappend buffers $inst
-      # The builder's dummy loads drive nothing.
+      # The builder's dummy loads, buffers and inverters, drive nothing. Taken
+      # for flops, they kept 34 of the 48 pixel gates over the limit.
       if {[[$inst findITerm Y] getNet] eq "NULL"} continue
       lassign [gated_subtree [[$inst findITerm Y] getNet]] below sunk
       lappend buffers {*}$below
@@ -66,18 +74,25 @@ proc gated_subtree {net} {
 set dbu [$block getDbUnitsPerMicron]
 set merged 0
 set removed 0
+set added 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
   set net [[$gate findITerm GCLK] getNet]
   lassign [gated_subtree $net] buffers sinks
-  if {[llength $buffers] < 2 || [llength $sinks] > $clock_cluster_size} continue
+  if {[llength $buffers] < 2 || [llength $sinks] > $gated_leaf_limit} continue
   if {[lsearch -glob [lmap iterm $sinks {[[$iterm getInst] getMaster] getName}] ICG*] >= 0} continue
-  set x 0.0
-  set y 0.0
+  set located [lmap iterm $sinks {list $iterm {*}[[$iterm getInst] getLocation]}]
+  set groups [list $located]
+  if {[llength $sinks] > $clock_cluster_size} {
+    set xs [lmap entry $located {lindex $entry 1}]
+    set ys [lmap entry $located {lindex $entry 2}]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                     >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $index $located]
+    set half [expr {[llength $sorted] / 2}]
+    set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  }
   foreach iterm $sinks {
-    lassign [[$iterm getInst] getLocation] sink_x sink_y
-    set x [expr {$x + $sink_x}]
-    set y [expr {$y + $sink_y}]
     $iterm disconnect
   }
   foreach buffer $buffers {
@@ -88,21 +103,31 @@ foreach gate [$block getInsts] {
     }
   }
   set name [regsub -all {\W+} [$gate getName] _]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] gated_leaf_$name]
-  $buffer setLocation [expr {round($x / [llength $sinks])}] [expr {round($y / [llength $sinks])}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  set leaf [odb::dbNet_create $block gated_leaf_$name]
-  $leaf setSigType CLOCK
-  [$buffer findITerm Y] connect $leaf
-  foreach iterm $sinks {
-    $iterm connect $leaf
+  set part 0
+  foreach group $groups {
+    set suffix [expr {[llength $groups] > 1 ? "_$part" : ""}]
+    set xs [lmap entry $group {lindex $entry 1}]
+    set ys [lmap entry $group {lindex $entry 2}]
+    set x [expr {round(double([tcl::mathop::+ {*}$xs]) / [llength $xs])}]
+    set y [expr {round(double([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] gated_leaf_$name$suffix]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set leaf [odb::dbNet_create $block gated_leaf_$name$suffix]
+    $leaf setSigType CLOCK
+    [$buffer findITerm Y] connect $leaf
+    foreach entry $group {
+      [lindex $entry 0] connect $leaf
+    }
+    incr part
   }
   incr merged
   incr removed [llength $buffers]
+  incr added [llength $groups]
 }
 global_connect
-puts "cts: $merged small gated subtrees on one buffer each, $removed buffers taken out"
+puts "cts: $merged small gated subtrees on one buffer a leaf, $removed buffers taken out, $added put in"
 
 # SRAM clock buffers
 # Each SRAM gets a buffer at its clock pin, fed from the free tree near the
