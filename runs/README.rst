@@ -25,9 +25,10 @@ r14 eac_top  GDS, sign-off  -35.8    -1,092   -37.4     0        0   149,968 die
 r15 eac_part GRT, overflow  -67.2    -673     -17.5     GRT-0116 --  18,662 die  r15_part_chain_window.rst
 r16 eac_part route, stopped -50.2    -380     +2.0      0        42  18,662 die  r16_part_routability.rst
 r17 eac_top  route, lost    -51.2    -145     -27.5     0        0   --          r17_top_latch_edges.rst
-r18 eac_part global route   -33.0    -146     -1.8      0        --  18,662 die  r18_part_tag_gates.rst
+r18 eac_part route, stopped -33.0    -146     -1.8      0        36  18,662 die  r18_part_tag_gates.rst
 r19 eac_top  test hold, GRT -12.2    -31      -27.2     0        --  --          r19_top_outgoing_latches.rst
 r20 eac_top  test hold, GRT -28.7    -53      -7.4      0        --  --          r20_top_short_tree.rst
+r21 eac_part global route   -25.0    -67.9    -6.7      0        --  18,662 die  r21_part_pixel_gates.rst
 === ======== ============== ======== ======== ========= ======== === =========== ===================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of

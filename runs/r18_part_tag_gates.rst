@@ -46,5 +46,25 @@ route found no overflow.
 The spot keeps as many cells, since the subtree balance and the hold repair
 put more BUFx2 there (218 against 173), but the big clock buffers and their
 clock nets fall from 95 to 40. Whether the router clears the spot is only
-known from a detailed route, which this run has not had yet. Its databases
-are the ones that ``make part-route`` starts from.
+known from a detailed route; the section below gives it.
+
+Detailed route
+--------------
+
+The detailed route ran twice from these databases at 8 threads and repeated
+itself exactly::
+
+    [INFO DRT-0199]   Number of violations = 18238.
+    ... 3079, 2344, 335, 97, 36 ...
+    [INFO DRT-0199]   Number of violations = 36.
+    [INFO DRT-0195] Start 7th stubborn tiles iteration.
+        Completing 10% with 36 violations.
+
+Iterations 0 to 6 took about 2 h 15 min each time, against r16's 20,650 to
+42 markers. The stubborn tiles iteration was a tenth done after about 7
+minutes on the same 36 markers, and both runs were stopped there, so r18
+has no routed database, final stage or sign-off. The 36 markers lie in the
+reorder buffer at x = 125 to 140 um, y = 14 to 22 um, on the pixel fields'
+clock nets: the 48 pixel gates still had a root buffer beside each gate and
+four leaf buffers. r21 takes that up (``r21_part_pixel_gates.rst``).
+

@@ -2,15 +2,18 @@ r21: partition with one buffer per leaf under the reorder buffer's pixel gates
 =============================================================================
 
 This run took the partition of r18 from its chain stitching through the
-tree, repair and global route with the tree stage of commit 2b1c0de, at 4
+tree, repair and global route with the tree stage of commit d8aa4a2, at 4
 threads. It has not been routed in detail.
 
 Cause
 -----
 
-r18's detailed route was run to the end of its sixth iteration (seven
-iterations, 8 threads, ``EAC_ROUTE_ITERATIONS=7``): 18,238, 3,079, 2,344,
-335, 97, 36 and 36 markers. The 36 left lie at x = 125 to 140 um, y = 14
+r18's detailed route ran twice from the same global route at 8 threads and
+repeated itself exactly: 18,238, 3,079, 2,344, 335, 97, 36 and 36 markers
+in iterations 0 to 6, then the stubborn tiles iteration 7 on the same 36,
+a tenth done after about 7 minutes, where each run was stopped (the second
+run set ``EAC_ROUTE_ITERATIONS=7``, which runs iterations 0 to 7). So r18
+has no routed database. The 36 left lie at x = 125 to 140 um, y = 14
 to 22 um in the reorder buffer, 16 of metal spacing, 6 end-of-line
 keep-outs, 2 shorts and 12 rechecks, and their nets are the pixel field
 clocks: ``u_reorder/g_entry[42].pixel_clk`` against
@@ -20,9 +23,7 @@ for entries 22 and 43. Each pixel field has 30 flops spread over about 60 x
 multiplexer's slice, and the tree builder gave each field a root buffer
 beside its gate and four leaf buffers: 240 BUFx12 and 48 root nets in the
 same rows as the 48 tag fields. The gate's output and its root buffer's
-output stand side by side, which is where the router stalled (the first run
-of r18's route went on to a seventh iteration on the same 36 markers, and
-its stubborn tiles had done a tenth of their work after 7.5 minutes).
+output stand side by side, which is where the router stalled.
 
 Change
 ------

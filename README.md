@@ -38,8 +38,14 @@ route reads setup -50.2 ps at SS and hold +21.8 ps at SS and +2.0 ps at FF
 42 markers where the reorder buffer's 48 tag clock trees stack their
 buffers, so the partition's figures below are still r08's
 (`runs/r16_part_routability.rst`). r18 gives each small gated subtree one
-clock buffer and reads setup -33.0 ps and hold -1.8 ps at global route; it
-has not been routed in detail (`runs/r18_part_tag_gates.rst`). The top of r17 carries the pixel port's
+clock buffer and reads setup -33.0 ps and hold -1.8 ps at global route; its
+detailed route, run twice, repeated 36 markers from the fifth iteration on,
+on the reorder buffer's pixel field clocks, and was stopped in the stubborn
+tiles iteration (`runs/r18_part_tag_gates.rst`). r21 gives the pixel gates
+one buffer a leaf as well (BUFx12 in those rows 323 to 178) and reads setup
+-25.0 ps and hold -6.7 ps at global route, with the gated flops' clock
+arrivals spread over 108.6 ps against r18's 80.8 ps; it is not routed yet
+(`runs/r21_part_pixel_gates.rst`). The top of r17 carries the pixel port's
 skid register (commit a927f5b, design review D12), lockup latches fed by
 their falling edge, tap 0 of the shift delay line as a clock of its own and
 the grid fix for M5.W.3 (`runs/r17_top_latch_edges.rst`); it routed to 0
