@@ -39,7 +39,7 @@ route reads setup -50.2 ps at SS and hold +21.8 ps at SS and +2.0 ps at FF
 buffers, so the partition's figures below are still r08's
 (`runs/r16_part_routability.rst`). r18 gives each small gated subtree one
 clock buffer and reads setup -33.0 ps and hold -1.8 ps at global route; its
-detailed route, run twice, repeated 36 markers from the fifth iteration on,
+detailed route, run twice, held 36 markers from iteration 5 on,
 on the reorder buffer's pixel field clocks, and was stopped in the stubborn
 tiles iteration (`runs/r18_part_tag_gates.rst`). r21 gives the pixel gates
 one buffer a leaf as well (BUFx12 in those rows 323 to 178) and reads setup
