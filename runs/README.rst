@@ -29,6 +29,7 @@ r18 eac_part route, stopped -33.0    -146     -1.8      0        36  18,662 die 
 r19 eac_top  test hold, GRT -12.2    -31      -27.2     0        --  --          r19_top_outgoing_latches.rst
 r20 eac_top  test hold, GRT -28.7    -53      -7.4      0        --  --          r20_top_short_tree.rst
 r21 eac_part global route   -25.0    -67.9    -6.7      0        --  18,662 die  r21_part_pixel_gates.rst
+r22 eac_top  test hold, GRT -69.8    -150     -14.2     0        --  --          r22_top_relay_feeds.rst
 === ======== ============== ======== ======== ========= ======== === =========== ===================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of

@@ -107,7 +107,8 @@ Left open
   its partition's delay chain, whose load slowed that stage. Only tree
   buffers are feeds since commit 7fe170d; rerun to the tree stage, the
   partition pins span 476.5 to 498.3 ps at SS and every latch group ends
-  within 12 ps of its target (checked at the tree stage only).
+  within 12 ps of its target; r22 takes that run on to the test-mode hold
+  stage (``r22_top_relay_feeds.rst``).
 - The fill bus edge at the partition pins (1.31 ns). The partition view
   carries no slew limit on its inputs, so repair does not see it. A try
   that set a 320 ps limit on the whole design for repair (2,193 buffers in

@@ -56,11 +56,12 @@ delayed the top's whole tree by 440 ps to match the partitions' longest
 tree path: the core flops' mean clock arrival at SS falls from 1,148 to 873
 ps, func hold passes at both corners at the test-mode hold stage, and every
 lockup latch lies within 35 ps of the mean on the global-route estimate
-(`runs/r19_top_outgoing_latches.rst`, `runs/r20_top_short_tree.rst`). r19
-and r20 are not routed, so the top's figures below are still r14's. The
-fill bus into the partitions still fails flat timing and leads the top's
-setup at global route (-28.7 ps in r20, a 1.31 ns edge at the partition
-pin); design review D2 gives the register copies that would remove it,
+(`runs/r19_top_outgoing_latches.rst`, `runs/r20_top_short_tree.rst`). r22
+repeats r20 with the latch relays on tree buffers only (partition pins
+within 67 ps at SS). r19, r20 and r22 are not routed, so the top's figures
+below are still r14's. The fill bus into the partitions still fails flat
+timing and leads the top's setup at global route (-69.8 ps in r22, a
+1.18 ns edge at the partition pin, `runs/r22_top_relay_feeds.rst`); design review D2 gives the register copies that would remove it,
 which the top's 8 chains of 500 cannot take.
 
 ## Targets and results
