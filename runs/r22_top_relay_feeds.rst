@@ -38,3 +38,21 @@ r20's -28.7 ps had u_part1's late pin in its favour on paths into that
 partition; with the pins together, the fill bus's long unbuffered last
 stretch into the partitions is what sets func setup. The capture FF misses
 are ``m_axi_rdata`` into ``r_head`` (-14.2 ps, 44.3 ps in all).
+
+Lockup latch offsets from the mean of all 3,895 flops and latches on
+``clk`` at the falling edge, on the global route with placement-style
+parasitics (an estimate; the limit is 47.2 ps):
+
+==================== ================ ================ ================
+Latches              SS               TT               FF
+==================== ================ ================ ================
+u_part2 incoming     +23.5..+31.3     -0.7..+22.4      -10.4..+17.5
+u_part3 incoming     +16.6..+27.3     +3.4..+20.0      -0.7..+16.1
+u_part0 outgoing     +5.3..+10.7      +11.3..+13.8     +16.9..+18.4
+u_part1 outgoing     +10.8..+17.6     +7.7..+10.0      +5.9..+10.8
+Worst clock pin slew 39.5 ps          33.3 ps          30.8 ps
+==================== ================ ================ ================
+
+Every group lies within 32 ps of the mean at each corner (r20: u_part1's
+from -34.9 ps at SS).
+
