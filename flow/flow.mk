@@ -53,16 +53,17 @@ $(PART)/1_synth.v: FORCE | $(PART)
 	  echo "eac_part: synthesis took $$(( $$(date +%s) - start )) s"; }
 
 # Own stages: each reads the database before it and writes its own
-# $(call part_stage,STAGE,SCRIPT,INPUT,EXTRA FILES)
+# $(call part_stage,STAGE,SCRIPT,INPUT,EXTRA FILES); the stamp also holds
+# STAGE_SETTING_<stage>, a setting that comes from the environment.
 define part_stage
 $(PART)/$(1).odb: $(3) FORCE | $(PART)
-	@$(STAMP) check $(PART)/$(1).stamp $(2) $(3) $(4) $(PART_COMMON) || { \
+	@STAMP_EXTRA="$$(STAGE_SETTING_$(1))" $(STAMP) check $(PART)/$(1).stamp $(2) $(3) $(4) $(PART_COMMON) || { \
 	  echo "eac_part: $(1)"; start=$$$$(date +%s); \
 	  $(OPENROAD) $(2) > $(PART)/logs/$(1).log 2>&1 \
 	    || { tail -40 $(PART)/logs/$(1).log; exit 1; }; \
 	  if grep '^\[WARNING STA-[0-9]*\] .* not found' $(PART)/logs/$(1).log; then \
 	    echo "eac_part: $(1) names objects that do not exist"; exit 1; fi; \
-	  $(STAMP) write $(PART)/$(1).stamp $(2) $(3) $(4) $(PART_COMMON); \
+	  STAMP_EXTRA="$$(STAGE_SETTING_$(1))" $(STAMP) write $(PART)/$(1).stamp $(2) $(3) $(4) $(PART_COMMON); \
 	  echo "eac_part: $(1) took $$$$(( $$$$(date +%s) - start )) s"; }
 endef
 
@@ -79,6 +80,8 @@ PART_BACK := flow/part/back_end.tcl flow/part/corners.tcl flow/part/latency.tcl 
 $(eval $(call part_stage,4_1_cts,flow/part/cts.tcl,$(PART)/3_3_chains.odb,$(PART_BACK)))
 $(eval $(call part_stage,4_2_repair,flow/part/repair.tcl,$(PART)/4_1_cts.odb,$(PART_BACK)))
 $(eval $(call part_stage,5_1_grt,flow/part/global_route.tcl,$(PART)/4_2_repair.odb,$(PART_BACK)))
+# EAC_ROUTE_ITERATIONS, when set, replaces back_end.tcl's route_iterations.
+STAGE_SETTING_5_2_route = $(EAC_ROUTE_ITERATIONS)
 $(eval $(call part_stage,5_2_route,flow/part/detail_route.tcl,$(PART)/5_1_grt.odb,$(PART_BACK)))
 
 # ECO on the routed database in two rounds, each on the parasitics of the

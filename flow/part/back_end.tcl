@@ -65,11 +65,13 @@ set eco_clock_slew  60
 # without the placement improver, as did a quarter on every layer. The
 # clock stays on M3 and above.
 set route_adjustment {M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.2}
-# The router stops after 24 iterations. In r06 no iteration after the 7th
-# changed its 4 last markers, and the 56 more took half an hour. Markers left
-# at the end fail sign-off's routing check. EAC_ROUTE_ITERATIONS stops it
-# earlier, for a first look at a layout.
-set route_iterations [expr {[info exists ::env(EAC_ROUTE_ITERATIONS)] ? $::env(EAC_ROUTE_ITERATIONS) : 24}]
+# The router stops after iteration 6. In r06 no iteration after the 7th
+# changed its 4 last markers, and the 56 more took half an hour; in r18 the
+# 7th iteration, on 36 markers left by the 6th, was a tenth done after 7
+# minutes. The ECO stage routes the markers that are left again with the nets
+# that it changes. EAC_ROUTE_ITERATIONS sets another last iteration, and the
+# route's stamp holds it.
+set route_iterations [expr {[info exists ::env(EAC_ROUTE_ITERATIONS)] ? $::env(EAC_ROUTE_ITERATIONS) : 6}]
 
 # Fill
 # Plain fillers only, because decap cells placed after routing can break

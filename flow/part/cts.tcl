@@ -114,7 +114,9 @@ foreach gate [$block getInsts] {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set leaf [odb::dbNet_create $block gated_leaf_$name$suffix]
+    # The net takes its own name: a Verilog netlist cannot give a net and a
+    # cell the same name.
+    set leaf [odb::dbNet_create $block gated_leaf_$name${suffix}_net]
     $leaf setSigType CLOCK
     [$buffer findITerm Y] connect $leaf
     foreach entry $group {
