@@ -216,9 +216,10 @@ if {$round == 1} {
   end_round 1
 } else {
   # Round 2: hold and setup
-  # Hold keeps only 3 ps in hand here, because on the routed database the
-  # flow's extraction read the same hold as sign-off's.
-  set eco_hold_margin 3
+  # Hold keeps 8 ps in hand here. On the routed database the flow's
+  # extraction reads the same hold as sign-off's, but flat timing at the top
+  # reads a block's hold 4 to 6 ps worse than the block alone.
+  set eco_hold_margin 8
   start_round
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
   repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
