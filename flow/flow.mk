@@ -177,14 +177,14 @@ PART_VIEW_SOURCE ?= 6_final
 part-views: $(PART)/eac_part.lef
 
 $(PART)/eac_part.lef: $(PART)/$(PART_VIEW_SOURCE).odb FORCE
-	@STAMP_EXTRA=$(PART_VIEW_SOURCE) $(STAMP) check $(PART)/views.stamp flow/part/views.tcl \
+	@STAMP_EXTRA=$(PART_VIEW_SOURCE) $(STAMP) check $(PART)/views.stamp flow/part/views.tcl flow/view_inputs.tcl \
 	    $(PART)/$(PART_VIEW_SOURCE).odb $(PART_COMMON) || { \
 	  echo "eac_part: views from $(PART_VIEW_SOURCE)"; \
 	  for corner in slow typical fast; do \
 	    EAC_CORNER=$$corner EAC_VIEW_SOURCE=$(PART_VIEW_SOURCE) $(OPENROAD) flow/part/views.tcl \
 	      > $(PART)/logs/views_$$corner.log 2>&1 || { tail -40 $(PART)/logs/views_$$corner.log; exit 1; }; \
 	  done; \
-	  STAMP_EXTRA=$(PART_VIEW_SOURCE) $(STAMP) write $(PART)/views.stamp flow/part/views.tcl \
+	  STAMP_EXTRA=$(PART_VIEW_SOURCE) $(STAMP) write $(PART)/views.stamp flow/part/views.tcl flow/view_inputs.tcl \
 	      $(PART)/$(PART_VIEW_SOURCE).odb $(PART_COMMON); }
 
 # Floorplan and scan rules on the placed partition, chains stitched

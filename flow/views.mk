@@ -65,8 +65,8 @@ define views_summary
   done )
 endef
 
-VIEWS_PART_INPUTS = $(VIEWS_PART_DB) $(VIEWS_PART_GDS) $(VIEWS_PART_LEF) flow/top/views.tcl flow/libs.tcl $(PART_SDC)
-VIEWS_TOP_INPUTS  = $(VIEWS_TOP_DB) $(VIEWS_TOP_GDS) flow/top/views.tcl flow/libs.tcl $(TOP_SDC) \
+VIEWS_PART_INPUTS = $(VIEWS_PART_DB) $(VIEWS_PART_GDS) $(VIEWS_PART_LEF) flow/top/views.tcl flow/view_inputs.tcl flow/libs.tcl $(PART_SDC)
+VIEWS_TOP_INPUTS  = $(VIEWS_TOP_DB) $(VIEWS_TOP_GDS) flow/top/views.tcl flow/view_inputs.tcl flow/libs.tcl $(TOP_SDC) \
                     $(VIEWS_CORNERS:%=$(VIEWS)/eac_part/eac_part_%.lib)
 
 $(VIEWS)/eac_part/views.txt: FORCE

@@ -4,6 +4,7 @@
 # The boundary SDC leaves the drivers out of the views.
 source flow/libs.tcl
 source flow/part/settings.tcl
+source flow/view_inputs.tcl
 
 set corner $::env(EAC_CORNER)
 set source [expr {[info exists ::env(EAC_VIEW_SOURCE)] ? $::env(EAC_VIEW_SOURCE) : "6_final"}]
@@ -28,8 +29,10 @@ set eac_timing_views 1
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
+time_view_inputs $corner
 
 write_timing_model -library_name eac_part $build/eac_part_$corner.lib
+limit_view_inputs $build/eac_part_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/eac_part.lef
   # The bloated obstruction ends at the highest shape on each layer, which

@@ -1,5 +1,6 @@
 # Hand-off views of eac_part or eac_top from a final database, one step a session
 source flow/libs.tcl
+source flow/view_inputs.tcl
 
 set level  $::env(EAC_VIEW_LEVEL)
 set odb    $::env(EAC_VIEW_DB)
@@ -98,5 +99,11 @@ proc ::set_driving_cell {args} { incr ::drivers_left_out }
 read_sdc constraints/${level}_func.sdc
 set_propagated_clock [all_clocks]
 puts "views: $drivers_left_out set_driving_cell commands left out"
+if {$level eq "eac_part"} {
+  time_view_inputs $step
+}
 
 write_timing_model -library_name $level $out/${level}_$step.lib
+if {$level eq "eac_part"} {
+  limit_view_inputs $out/${level}_$step.lib
+}
