@@ -84,36 +84,28 @@ $(eval $(call part_stage,5_1_grt,flow/part/global_route.tcl,$(PART)/4_2_repair.o
 STAGE_SETTING_5_2_route = $(EAC_ROUTE_ITERATIONS)
 $(eval $(call part_stage,5_2_route,flow/part/detail_route.tcl,$(PART)/5_1_grt.odb,$(PART_BACK)))
 
-# ECO on the routed database in two rounds, each on the parasitics of the
-# database before it, extracted in a session of its own. PART_ECO_ROUNDS=1
-# stops after the clock and slew round.
+# ECO on the routed database: threshold swaps only, on the parasitics of the
+# route, extracted in a session of their own. No wire changes.
 PART_ECO := flow/part/eco.tcl flow/part/extract.tcl $(PART)/5_2_route.odb $(PART_BACK) flow/checks.tcl $(PART_COMMON)
-PART_ECO_ROUNDS ?= 2
 
 $(PART)/5_3_eco.odb: $(PART)/5_2_route.odb FORCE | $(PART)
-	@STAMP_EXTRA=$(PART_ECO_ROUNDS) $(STAMP) check $(PART)/5_3_eco.stamp $(PART_ECO) || { \
-	  echo "eac_part: 5_3_eco, $(PART_ECO_ROUNDS) rounds"; start=$$(date +%s); input=$(PART)/5_2_route.odb; \
-	  for round in $$(seq $(PART_ECO_ROUNDS)); do \
-	    spef=$(PART)/reports/5_3_eco_$$round.spef; output=$(PART)/5_3_eco_$$round.odb; \
-	    EAC_EXTRACT_INPUT=$$input EAC_EXTRACT_OUTPUT=$$spef $(OPENROAD) flow/part/extract.tcl \
-	      > $(PART)/logs/5_3_eco_extract_$$round.log 2>&1 \
-	      || { tail -40 $(PART)/logs/5_3_eco_extract_$$round.log; exit 1; }; \
-	    EAC_ECO_ROUND=$$round EAC_ECO_INPUT=$$input EAC_ECO_SPEF=$$spef EAC_ECO_OUTPUT=$$output \
-	      $(OPENROAD) flow/part/eco.tcl > $(PART)/logs/5_3_eco_$$round.log 2>&1 \
-	      || { tail -40 $(PART)/logs/5_3_eco_$$round.log; exit 1; }; \
-	    if grep '^\[WARNING STA-[0-9]*\] .* not found' $(PART)/logs/5_3_eco_$$round.log; then \
-	      echo "eac_part: 5_3_eco names objects that do not exist"; exit 1; fi; \
-	    rm -f $$spef; input=$$output; \
-	  done; \
-	  cp $$input $@; \
-	  STAMP_EXTRA=$(PART_ECO_ROUNDS) $(STAMP) write $(PART)/5_3_eco.stamp $(PART_ECO); \
+	@$(STAMP) check $(PART)/5_3_eco.stamp $(PART_ECO) || { \
+	  echo "eac_part: 5_3_eco"; start=$$(date +%s); spef=$(PART)/reports/5_3_eco.spef; \
+	  EAC_EXTRACT_INPUT=$(PART)/5_2_route.odb EAC_EXTRACT_OUTPUT=$$spef $(OPENROAD) flow/part/extract.tcl \
+	    > $(PART)/logs/5_3_eco_extract.log 2>&1 \
+	    || { tail -40 $(PART)/logs/5_3_eco_extract.log; exit 1; }; \
+	  EAC_ECO_INPUT=$(PART)/5_2_route.odb EAC_ECO_SPEF=$$spef EAC_ECO_OUTPUT=$@ \
+	    $(OPENROAD) flow/part/eco.tcl > $(PART)/logs/5_3_eco.log 2>&1 \
+	    || { tail -40 $(PART)/logs/5_3_eco.log; exit 1; }; \
+	  if grep '^\[WARNING STA-[0-9]*\] .* not found' $(PART)/logs/5_3_eco.log; then \
+	    echo "eac_part: 5_3_eco names objects that do not exist"; exit 1; fi; \
+	  rm -f $$spef; grep '^eco:' $(PART)/logs/5_3_eco.log; \
+	  $(STAMP) write $(PART)/5_3_eco.stamp $(PART_ECO); \
 	  echo "eac_part: 5_3_eco took $$(( $$(date +%s) - start )) s"; }
 
-# The final stage takes the detailed route as it is. The ECO stage (make
-# part-eco, then PART_FINAL_FROM=5_3_eco) has not converged yet: in r11 its
-# router stopped in round 1 with DRT-1231 on a cell that the ECO had not
-# touched.
-PART_FINAL_FROM ?= 5_2_route
+# The final stage takes the ECO's database (PART_FINAL_FROM=5_2_route takes
+# the detailed route as it is).
+PART_FINAL_FROM ?= 5_3_eco
 export EAC_FINAL_FROM := $(PART_FINAL_FROM)
 $(eval $(call part_stage,6_final,flow/part/final.tcl,$(PART)/$(PART_FINAL_FROM).odb,$(PART_BACK)))
 

@@ -1,230 +1,313 @@
-# eac_part timing ECO on the routed database, one round a session:
-# round 1 mends the long clock wires and the slew and capacitance misses,
-# round 2 hold and setup on the parasitics of round 1's route. New cells are
-# legalized around the fixed ones, and only the changed nets are routed
-# again. The parasitics come from an extraction in a session of its own
-# (flow/part/extract.tcl), because after extract_parasitics in the same
-# session the router read 699,398 markers in the untouched route (r11).
+# eac_part timing ECO on the routed database, by threshold swaps only
+#
+# Each move puts a cell's twin of another threshold (L, R or SL) in its
+# place. The kit's three abstracts of a cell differ only in the implant
+# layer of their obstruction, so pins and wires stay where they are and the
+# route is left as it is. (The ECO before this one inserted buffers and
+# routed again: in a session of its own the router took up every net along
+# its guides, track assignment on all 403,487 wires of r21's route and 44
+# minutes at 4 threads for its first iteration, which ended with 3,938
+# markers, as long as the detailed route itself.)
+#
+# Hold: for each endpoint short of eco_hold_margin at any corner, the
+# cells that drive its data path, from the endpoint back to the launching
+# register, are tried with a slower twin (SL to L to R), nearest the
+# endpoint first. Setup: for each endpoint short of eco_setup_margin, the
+# same cells with a faster twin (R to L to SL). A swap stays when the
+# endpoint gains and the cell's own pins keep the other check's margin (or
+# lose nothing where they were short already); otherwise it is undone. A
+# hold endpoint that its data path cannot mend, such as a scan input behind
+# hold buffers that are slow already, gets a faster twin on the driver of
+# its register's clock (see fix_capture).
+# The parasitics come from an extraction in a session of its own
+# (flow/part/extract.tcl), and every corner reads the same file, since the
+# kit has one set of extraction rules.
 source flow/libs.tcl
 source flow/part/settings.tcl
 source flow/part/back_end.tcl
-source flow/part/corners.tcl
 source flow/checks.tcl
 
-set round $::env(EAC_ECO_ROUND)
-read_repair_corners
+# Three corners: setup binds at the slow one and hold at the fast one, but
+# on a few scan links at the typical one (r21's route: -0.28 ps at TT where
+# FF read +3.8 ps).
+proc read_eco_corners {} {
+  global platform thresholds srams
+  define_corners slow typical fast
+  suppress_message STA 1111
+  source $platform/liberty_suppressions.tcl
+  foreach {corner tag} {slow SS typical TT fast FF} {
+    foreach {short vt} $thresholds {
+      foreach group {AO INVBUF OA SEQ SIMPLE} {
+        read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*]] 0]
+      }
+    }
+    foreach sram $srams {
+      read_liberty -corner $corner $platform/lib/NLDM/$sram.lib
+    }
+  }
+}
+
+# Hold keeps 8 ps in hand. On the routed database the flow's extraction
+# reads the same hold as sign-off's (r21: -4.32 ps at FF both), but flat
+# timing at the top reads a block's hold 4 to 6 ps worse than the block alone.
+set eco_hold_margin  8
+set eco_setup_margin 2
+# Endpoints looked at in one pass, and passes
+set eco_endpoints 400
+set eco_passes    4
+
+read_eco_corners
 read_db $::env(EAC_ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc $sdc_func
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
-set_kit_rc
-apply_dont_use
-set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
-set block [ord::get_db_block]
-
-# The kit has one set of extraction rules, so both corners read the same file.
-foreach corner {slow fast} {
+foreach corner {slow typical fast} {
   read_spef -corner $corner $::env(EAC_ECO_SPEF)
 }
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -violators
+set block [ord::get_db_block]
+set db [ord::get_db]
 
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[[$inst getMaster] getName]"
+# Worst slack from the worst path of each kind. (sta::worst_slack read
+# -1,162 ps after a swap, where report_checks found nothing under -5 ps.)
+proc worst_slack_of {delay} {
+  set ends [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    error "eco: no $delay path to time"
   }
-  return [lsort $pins]
+  return [expr {[[lindex $ends 0] slack] * 1e12}]
+}
+proc worst {} {
+  return [format "setup %.2f ps, hold %.2f ps" [worst_slack_of max] [worst_slack_of min]]
+}
+puts "eco: before, [worst]"
+
+# Threshold twins: the order runs from fast to slow
+set vt_order {SL L R}
+proc twin {master step} {
+  global db vt_order
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$master getName] -> stem vt]} {
+    return NULL
+  }
+  set index [expr {[lsearch $vt_order $vt] + $step}]
+  if {$index < 0 || $index >= [llength $vt_order]} {
+    return NULL
+  }
+  return [$db findMaster $stem[lindex $vt_order $index]]
 }
 
-proc start_round {} {
-  global block before masters
-  set before [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set before [$net getName] [net_signature $net]
+proc pin_slack {pin kind} {
+  set value [get_property $pin [expr {$kind eq "setup" ? "slack_max" : "slack_min"}]]
+  if {$value eq "" || $value eq "INF"} {
+    return 1e9
   }
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  global_route -start_incremental
-
-  # The legalizer must be set up before a buffer can be inserted, and nothing
-  # moves here, since every cell is locked.
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
+  return $value
 }
 
-# Only new and resized cells move. Every net whose pins changed or moved
-# loses its wires, so that the router takes it up again.
-proc end_round {round} {
-  global block before masters build route_iterations
-  set fixed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend fixed $inst
-    }
+# A pin by its full name, taken literally (names hold brackets)
+proc pin_named {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL"} {
+    error "eco: no pin named $name"
   }
-  detailed_placement
-  foreach inst $fixed {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  check_placement -verbose
+  return $pin
+}
 
-  set changed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
+# Worst slack over a cell's output pins for one kind of check
+proc cell_slack {inst kind} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [pin_named "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {min($worst, [pin_slack $pin $kind])}]
+  }
+  return $worst
+}
+
+# Cells that drive the data path of an endpoint's worst path, endpoint
+# first, down to the launching register, whose clock pin ends the list
+proc path_cells {path_end} {
+  set cells {}
+  set first 1
+  foreach pin [[$path_end path] pins] {
+    if {$first} {
+      set first 0
       continue
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    if {[get_property $pin direction] eq "input"} {
+      if {[get_property $pin is_register_clock]} break
+      continue
     }
-    incr changed
+    if {[get_property $pin is_port]} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst ne "NULL" && [lsearch -exact $cells $inst] < 0} {
+      lappend cells $inst
+    }
   }
-  puts "eco: round $round, $changed nets to route again"
-  if {[info exists ::env(EAC_ECO_DRY)]} {
-    exit
+  return $cells
+}
+
+# The cell that drives the clock pin of an endpoint's register, from the
+# capture side of its worst path
+proc capture_driver {path_end} {
+  set clock_path [$path_end target_clk_path]
+  if {$clock_path eq "NULL" || $clock_path eq ""} {
+    return NULL
   }
+  foreach pin [$clock_path pins] {
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+    return [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  }
+  return NULL
+}
 
-  # New cells join the supplies before the router reads them.
-  global_connect
-  global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_$round.rpt
+# Worst hold over the outputs and worst setup over the data inputs of the
+# registers that a clock driver feeds: what an earlier edge there costs
+proc sink_slacks {driver} {
+  set hold 1e9
+  set setup 1e9
+  foreach iterm [$driver getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach sink [[$iterm getNet] getITerms] {
+      if {[$sink isOutputSignal]} continue
+      set inst [$sink getInst]
+      foreach other [$inst getITerms] {
+        if {[$other getNet] eq "NULL" || [$other getSigType] in {POWER GROUND}} continue
+        if {$other eq $sink} continue
+        set pin [pin_named "[$inst getName]/[[$other getMTerm] getName]"]
+        if {[$other isOutputSignal]} {
+          set hold [expr {min($hold, [pin_slack $pin hold])}]
+        } else {
+          set setup [expr {min($setup, [pin_slack $pin setup])}]
+        }
+      }
+    }
+  }
+  return [list $hold $setup]
+}
 
-  # Every net keeps its guides. With only the changed ones kept, the router
-  # stopped with DRT-1231 on u_fill/_1358_/A, whose nets the ECO had not
-  # touched, when its first iteration took them up (r11).
-  #
-  # The router can still stop with DRT-1231 (a pin without an access point)
-  # on a cell that the ECO did not touch. Every net of that cell then loses
-  # its wires too and the router starts again, up to three times.
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $build/reports/eco_drc_$round.rpt \
-                   -droute_end_iter $route_iterations -verbose 1} message]} {
+# A hold endpoint that its data path cannot mend: the driver of its
+# register's clock takes a faster twin, so that the edge comes earlier at
+# every register it feeds. It stays when the endpoint gains, and the other
+# registers' outputs keep the hold margin and their inputs the setup margin
+# (or lose nothing where they were short already).
+proc fix_capture {name driver} {
+  global eco_hold_margin eco_setup_margin
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set endpoint [pin_named $name]
+  set swaps 0
+  set slack [pin_slack $endpoint hold]
+  while {$slack < $eco_hold_margin} {
+    set master [$driver getMaster]
+    set next [twin $master -1]
+    if {$next eq "NULL"} break
+    lassign [sink_slacks $driver] hold_before setup_before
+    $driver swapMaster $next
+    lassign [sink_slacks $driver] hold_after setup_after
+    set gain [expr {[pin_slack $endpoint hold] - $slack}]
+    if {$gain > 0.05 && ($hold_after >= $eco_hold_margin || $hold_after >= $hold_before)
+        && ($setup_after >= $eco_setup_margin || $setup_after >= $setup_before)} {
+      set slack [pin_slack $endpoint hold]
+      incr swaps
+    } else {
+      $driver swapMaster $master
       break
     }
-    if {$attempt == 3 || ![string match *DRT-1231* $message]} {
-      error $message
-    }
-    set cell ""
-    foreach word [regexp -all -inline {[^ \t\n]+/[^ \t\n.,]+} $message] {
-      set inst [$block findInst [join [lrange [split $word /] 0 end-1] /]]
-      if {$inst ne "NULL"} {
-        set cell $inst
-      }
-    }
-    if {$cell eq ""} {
-      error "eco: no cell named in: $message"
-    }
-    foreach iterm [$cell getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "eco: round $round, DRT-1231 on [$cell getName], its nets routed again"
   }
-  if {![design_is_routed]} {
-    error "eco: unrouted nets after round $round"
-  }
+  return $swaps
 }
 
-if {$round == 1} {
-  # Round 1: clock wires, slew and capacitance
-  start_round
-
-  # Long clock wires
-  # A few clock nets run far on M3 and M4 around the SRAMs: the head of the
-  # bank 0 and 1 SRAM clock chain (its SRAM clock then 80 ps behind banks 2
-  # and 3 at FF, and 386 hold misses), and leaf nets whose farthest flops see
-  # edges several times the others'. Every clock pin slower than
-  # eco_clock_slew gets a buffer halfway from its driver to the centre of the
-  # slow pins of its net, which halves the wire that each of them sees.
-  proc clock_tree_nets {net} {
-    set nets [list $net]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
-        set output [$inst findITerm Y]
-      } elseif {[string match ICG* $master]} {
-        set output [$inst findITerm GCLK]
-      } else {
-        continue
-      }
-      if {[$output getNet] ne "NULL"} {
-        lappend nets {*}[clock_tree_nets [$output getNet]]
-      }
-    }
-    return $nets
+# One pass over the endpoints of one kind of check
+proc fix_pass {kind} {
+  global eco_hold_margin eco_setup_margin eco_endpoints
+  if {$kind eq "hold"} {
+    set margin $eco_hold_margin
+    set other setup
+    set other_margin $eco_setup_margin
+    set step 1
+    set delay min
+  } else {
+    set margin $eco_setup_margin
+    set other hold
+    set other_margin $eco_hold_margin
+    set step -1
+    set delay max
   }
-
-  set dbu [$block getDbUnitsPerMicron]
-  set number 0
-  foreach net [clock_tree_nets [[$block findBTerm clk] getNet]] {
-    set slow {}
-    set driver ""
-    foreach iterm [$net getITerms] {
-      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[get_property [get_pins $name] slew_max] > $eco_clock_slew} {
-        lappend slow $iterm
+  set ends [find_timing_paths -path_delay $delay -group_path_count $eco_endpoints \
+              -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+  # The paths go stale at the first swap, so their endpoints and cells are
+  # read first.
+  set work {}
+  puts "eco: $kind, [llength $ends] paths found at [clock seconds]"
+  foreach path_end $ends {
+    lappend work [list [get_full_name [$path_end pin]] [path_cells $path_end] \
+                    [expr {$kind eq "hold" ? [capture_driver $path_end] : "NULL"}]]
+  }
+  set swaps 0
+  set short 0
+  foreach entry $work {
+    lassign $entry name cells driver
+    set endpoint [pin_named $name]
+    set slack [pin_slack $endpoint $kind]
+    if {$slack >= $margin} continue
+    set fixed 0
+    foreach inst $cells {
+      while {$slack < $margin} {
+        set master [$inst getMaster]
+        set next [twin $master $step]
+        if {$next eq "NULL"} break
+        set other_before [cell_slack $inst $other]
+        $inst swapMaster $next
+        set gain [expr {[pin_slack $endpoint $kind] - $slack}]
+        set other_after [cell_slack $inst $other]
+        if {$gain > 0.05 && ($other_after >= $other_margin || $other_after >= $other_before)} {
+          set slack [pin_slack $endpoint $kind]
+          incr swaps
+        } else {
+          $inst swapMaster $master
+          break
+        }
+      }
+      if {$slack >= $margin} {
+        set fixed 1
+        break
       }
     }
-    if {$slow eq {} || $driver eq ""} continue
-    set x 0.0
-    set y 0.0
-    set pins {}
-    foreach iterm $slow {
-      lassign [[$iterm getInst] getLocation] px py
-      set x [expr {$x + $px}]
-      set y [expr {$y + $py}]
-      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {!$fixed && $kind eq "hold"} {
+      incr swaps [fix_capture $name $driver]
+      set slack [pin_slack $endpoint $kind]
+      set fixed [expr {$slack >= $margin}]
     }
-    lassign [$driver getLocation] dx dy
-    set location [list [expr {($dx + $x / [llength $slow]) / 2.0 / $dbu}] [expr {($dy + $y / [llength $slow]) / 2.0 / $dbu}]]
-    insert_buffer -buffer_cell $clock_buffer -load_pins $pins \
-      -location $location -buffer_name "eco_clock_buffer_$number" -net_name "eco_clock_$number"
-    puts "eco: [llength $pins] clock pins of [$net getName] behind eco_clock_buffer_$number at $location"
-    incr number
+    if {!$fixed} {
+      incr short
+    }
+    if {[info exists ::env(EAC_ECO_VERBOSE)]} {
+      puts "eco: $kind $name [format %.2f $slack] fixed $fixed swaps $swaps at [clock seconds]"
+    }
   }
-  repair_design -slew_margin $eco_slew_margin
-  end_round 1
-} else {
-  # Round 2: hold and setup
-  # Hold keeps 8 ps in hand here. On the routed database the flow's
-  # extraction reads the same hold as sign-off's, but flat timing at the top
-  # reads a block's hold 4 to 6 ps worse than the block alone.
-  set eco_hold_margin 8
-  start_round
-  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
-  repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
-  end_round 2
+  puts [format "eco: %s pass, %d endpoints under %.0f ps, %d swaps, %d still short, %s" \
+          $kind [llength $work] $margin $swaps $short [worst]]
+  return $swaps
 }
+
+for {set pass 1} {$pass <= $eco_passes} {incr pass} {
+  set swaps [fix_pass hold]
+  incr swaps [fix_pass setup]
+  if {$swaps == 0} break
+}
+puts "eco: after, [worst]"
+
+# Threshold count after the swaps
+set counts [dict create L 0 R 0 SL 0]
+foreach inst [$block getInsts] {
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> vt]} {
+    dict incr counts $vt
+  }
+}
+puts "eco: cells by threshold $counts"
 
 # Stage checks
 check_constrained
