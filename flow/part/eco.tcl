@@ -293,6 +293,99 @@ proc fix_pass {kind} {
   return $swaps
 }
 
+# Shift-group skew: the scan flops' clock arrivals at SS must spread less
+# than 100 ps (the project's shift_skew check). In r23 64 flops of
+# u_tile_bank's output word 0 came 35 ps after the rest (388.0 to 512.2 ps),
+# behind a balance chain whose buffers drive long wires and an ICGx1 that
+# drives 4.7 fF with a 75 ps edge. While the spread is over eco_skew_target,
+# the drivers on the latest flop's clock path, nearest the flop first, are
+# tried with a faster twin, and a swap stays when the spread shrinks.
+set eco_skew_target 90
+set eco_skew_swaps  40
+
+proc scan_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc arrival_spread {pins} {
+  set low 1e9
+  set high -1e9
+  set latest ""
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} continue
+    if {$arrival < $low} {
+      set low $arrival
+    }
+    if {$arrival > $high} {
+      set high $arrival
+      set latest $pin
+    }
+  }
+  return [list [expr {$high - $low}] $latest]
+}
+
+# Clock drivers from a register's clock pin up to the clock port
+proc clock_drivers {pin} {
+  set drivers {}
+  set iterm [sta::sta_to_db_pin $pin]
+  while {$iterm ne "NULL"} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL"} break
+    lappend drivers $driver
+    # A buffer passes the clock on from A, a clock gate from CLK; the walk
+    # ends at anything else.
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+      set iterm [$driver findITerm A]
+    } elseif {[string match ICG* $master]} {
+      set iterm [$driver findITerm CLK]
+    } else {
+      break
+    }
+  }
+  return $drivers
+}
+
+set scan_pins [scan_clock_pins]
+lassign [arrival_spread $scan_pins] spread latest
+puts [format "eco: scan flops' clock arrivals spread %.1f ps at SS before" $spread]
+set skew_swaps 0
+while {$spread > $eco_skew_target && $skew_swaps < $eco_skew_swaps} {
+  set kept 0
+  foreach driver [clock_drivers $latest] {
+    set master [$driver getMaster]
+    set next [twin $master -1]
+    if {$next eq "NULL"} continue
+    $driver swapMaster $next
+    lassign [arrival_spread $scan_pins] new_spread new_latest
+    if {$new_spread < $spread - 0.1} {
+      puts [format "eco: %s to %s, spread %.1f ps" [$driver getName] [$next getName] $new_spread]
+      set spread $new_spread
+      set latest $new_latest
+      incr skew_swaps
+      set kept 1
+      break
+    }
+    $driver swapMaster $master
+  }
+  if {!$kept} break
+}
+puts [format "eco: scan flops' clock arrivals spread %.1f ps at SS after %d swaps" $spread $skew_swaps]
+
 for {set pass 1} {$pass <= $eco_passes} {incr pass} {
   set swaps [fix_pass hold]
   incr swaps [fix_pass setup]
