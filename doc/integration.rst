@@ -249,8 +249,14 @@ Timing carries a 5% derate on cells and wires, 28 ps of setup and 8 ps of
 hold uncertainty. The kit has one set of extraction rules, so one SPEF
 serves all corners. The partition has Liberty views at the three corners
 (``eac_part_slow.lib``, ``eac_part_typical.lib``, ``eac_part_fast.lib``,
-written from r08's final database one corner a session), its LEF abstract, a
-netlist, a SPEF and its GDS. The top has its final netlist, SPEF and GDS
+written from the final database one corner a session), its LEF abstract, a
+netlist, a SPEF and its GDS. The views give each data input one setup and
+one hold value: the slow view's are timed with an 80 ps edge at the input,
+the typical and fast views' with an ideal edge, and every view limits each
+data input pin to an 80 ps edge with ``max_transition``, which the chip's
+repair and timing must meet (``flow/view_inputs.tcl``). Below 80 ps the slow
+view's setup at an input is pessimistic, and its hold at an input up to
+about 23 ps optimistic, which the fast view, where hold binds, is not. The top has its final netlist, SPEF and GDS
 (r10, with the GDS written by ``flow/top/stream.py``) and the constraints of each
 mode in ``constraints/`` (``eac_top_func.sdc``, ``eac_top_shift.sdc``,
 ``eac_top_capture.sdc``, the shift entry analysis
@@ -296,10 +302,10 @@ estimate:
 Open items
 ----------
 
-Both levels have been taken to GDS and through the whole sign-off once. The
-partition's run gives SIGNOFF OPEN with 26 checks passing (r08), and the
-top's gives SIGNOFF FAIL with 22 passing (r10), a run made before its misses
-had rows. Each miss is now a row of
+Both levels have been taken to GDS and through the whole sign-off. The
+partition's latest run is r23, whose only misses are routing, DRC and LVS
+on 9 router markers; the top's is r14 on r08's partition views. Each miss is
+a row of
 ``signoff/pending``:
 
 .. list-table::
@@ -309,22 +315,14 @@ had rows. Each miss is now a row of
    * - Item
      - Figure and cause
      - Run
-   * - Partition setup at SS
-     - -56.3 ps on 7 of 15,568 endpoints, one NAND2x1 driving 16 SRAM
-       control pins, which the ECO stage resizes but has not converged
-     - r08, r11
-   * - Partition hold
-     - -68.6 ps at FF, -52.0 ps at TT, -27.9 ps at SS, into SRAM write data
-       and scan links
-     - r08
-   * - Partition slew and capacitance
-     - 111 pins over 0.32 ns at SS (worst 0.80 ns), one pin at 54.0 fF
-       against 46.1 fF, behind the same NAND2x1
-     - r08
-   * - Partition port skew and clock slew
-     - 119.7 ps against 47.2 ps on 2 port registers, 158 ps against 60 ps
-       at TT on 2 clock pins, on late leaf nets
-     - r08
+   * - Partition routing, DRC and LVS
+     - 9 router markers left after the detailed route, 7 of them at x 143 to
+       147 um, y 16 to 20 um in the reorder buffer's rows (spacing and shorts
+       between pixel clocks, their neighbours and the VDD and VSS straps) and
+       a VDD short on M3 at (71.7, 63.5) um; LVS reads 3 shorts and DRC 2
+       M4.AUX.3 markers there. Setup, hold, slew, capacitance, clock slew and
+       port skew pass in the same run.
+     - r23
    * - Top setup at SS
      - -45.2 ps on the fill bus into ``u_part3`` (sign-off on the partition
        views), and -254.3 ps flat, since the partition views do not show
@@ -345,10 +343,10 @@ had rows. Each miss is now a row of
      - 5 M3 spacing markers to VSS in the spine, and 92,022 V6 spacing errors
        in the core grid's via stacks
      - r10
-   * - Skew within a shift group
-     - 236.0 ps in each partition's group and 299.8 ps in the top's at SS,
-       against 100 ps
-     - r08, r10, ``make shift-skew-part``, ``make shift-skew-top``
+   * - Skew within the top's shift group
+     - 130.7 ps at SS and 92.9 ps at FF, against 100 ps (the partition's
+       group: 84.0 ps at SS and 51.4 ps at FF in r23, met)
+     - r14, r23, ``make shift-skew-top``, ``make shift-skew-part``
 
 Until these close, the block does not run at 943 ps at SS, and scan shift
 needs its hold repaired before silicon.

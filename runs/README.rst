@@ -28,11 +28,12 @@ r17 eac_top  route, lost    -51.2    -145     -27.5     0        0   --         
 r18 eac_part route, stopped -33.0    -146     -1.8      0        36  18,662 die  r18_part_tag_gates.rst
 r19 eac_top  test hold, GRT -12.2    -31      -27.2     0        --  --          r19_top_outgoing_latches.rst
 r20 eac_top  test hold, GRT -28.7    -53      -7.4      0        --  --          r20_top_short_tree.rst
-r21 eac_part global route   -25.0    -67.9    -6.7      0        --  18,662 die  r21_part_pixel_gates.rst
+r21 eac_part route, no ECO  -5.0     -5.0     -4.3      0        9   18,662 die  r21_part_pixel_gates.rst
 r22 eac_top  test hold, GRT -69.8    -150     -14.2     0        --  --          r22_top_relay_feeds.rst
+r23 eac_part GDS, sign-off  +4.7     0        +6.4      0        9   18,662 die  r23_part_threshold_eco.rst
 === ======== ============== ======== ======== ========= ======== === =========== ===================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
-each level. It is written by ``signoff run --record`` (eac_part: r08, eac_top: r10) and
+each level. It is written by ``signoff run --record`` (eac_part: r23, eac_top: r10) and
 committed as written; the sign-off's ``record`` check compares later runs
 with it.

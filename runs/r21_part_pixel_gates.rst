@@ -72,3 +72,37 @@ spread over 108.6 ps at SS against r18's 80.8 ps, since a pixel leaf of 15
 flops reaches over about 30 x 20 um, and the subtree balance took 188 more
 buffers; both count against the shift-group skew limit of 100 ps and have
 to be read again on the routed tree.
+
+Detailed route and sign-off
+---------------------------
+
+r21's global route was then routed in detail at 8 threads with
+``EAC_ROUTE_ITERATIONS=6`` (1 h 56 min): 18,770, 3,248, 2,407, 151, 30, 11
+and 9 markers in iterations 0 to 6. The final stage and the views took that
+database as it was, without the ECO stage. A whole sign-off run on it
+(``signoff run signoff/eac_part.toml -j 8``) read:
+
+============================== ==================================================
+Check                          r21 routed, no ECO
+============================== ==================================================
+slack, setup func SS           -5.0 ps, 1 of 15,568 endpoints (u_gather
+                               ``filter_out[8]`` into u_bilinear ``s1_line_y``)
+slack, hold FF (every mode)    -4.3 ps, 6 endpoints (u_gather ``filter_out`` scan
+                               links)
+slack, hold TT (every mode)    -0.3 ps, 1 endpoint (u_reorder pixel scan link)
+electrical slew, capacitance   nothing fails (r08: 111 slew pins, 1 capacitance)
+clocks port skew, slew at TT   nothing fails (r08: 119.7 ps, 158 ps)
+routing                        9 markers: 7 at x 142-148, y 15-20 um on pixel
+                               clocks and their neighbours, 1 VDD short on M3
+                               at (71.7, 63.5)
+lvs, drc                       3 shorts; 2 M4.AUX.3 at (145.0, 19.4)
+rtl, structure, crossings,     could not run: Yosys rejected the netlist, since
+equiv, power, ir, gatesim      the tree stage named each of its 144 gated leaf
+                               buffers and their nets alike
+parasitics                     the same 144 nets read without parasitics
+============================== ==================================================
+
+The rows of ``signoff/pending`` for slew, capacitance, port skew and clock
+slew at TT had nothing under them on this run. Commit 7981438 names the
+leaf nets apart from their buffers, which changes the tree stage, so r21's
+route is not the flow's any more; r23 is the same tree from that commit.

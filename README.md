@@ -18,51 +18,40 @@ and `eac_top`.
 SRAMs below. `runs/r14_top_routed.rst` has a close-up of the spine.*
 
 **Status: not signed off.** Both levels have been taken to GDS and through
-the whole sign-off: the partition in r08 (flow of commit 186d9f8) and the
-top in r14 on r08's partition views (commit 5161342). The figures in the
+the whole sign-off. The partition's latest is r23 (flow of commit c91678b),
+the top's r14 on r08's partition views (commit 5161342). The figures in the
 table below come from those runs unless a row names another one.
 
-Closed, by the sign-off: routing, DRC and LVS of the partition, routing and
-LVS of the top, IR of both levels, crossings, gate-level simulation,
-coverage, mutants, equivalence, grid, parasitics, corners and constraints;
-by our own checks: scan shift through all 76 chains, the four-state reset
-check, SLVT share, shift-mode and flat functional IR (on r10), and the
-floorplan and scan rules.
+The partition in r23 (`runs/r23_part_threshold_eco.rst`): the sign-off's
+setup, hold, slew, capacitance, clock and port-skew items all pass, as do
+rtl, structure, crossings, equivalence, gate-level simulation, power, IR,
+parasitics, coverage and mutants; routing, DRC and LVS fail on 9 router
+markers, 7 of them in one spot of the reorder buffer's rows (x 143 to 147
+um, y 16 to 20 um) and one VDD short, which no re-route that leaves the rest
+of the layout in place has cleared yet. The ECO stage mends timing by
+threshold swaps alone, so no wire changes after the detailed route: setup
+-5.0 to +4.7 ps and hold -4.3 to +0.2 ps at the worst corner, and the shift
+group's clock spread at SS from 124.3 to 84.0 ps.
 
-Open, each in `signoff/pending` with its figure and reason: setup, hold,
-slew, port skew and clock slew of both levels, shift-group skew in both,
-the top's M5.W.3 DRC class, and flat timing across the hierarchy. The
-partition's chain order and placement were rebuilt in r16, which at global
-route reads setup -50.2 ps at SS and hold +21.8 ps at SS and +2.0 ps at FF
-(r08 there: -111.6, -36.1 and -90.8 ps), but its detailed route stalled at
-42 markers where the reorder buffer's 48 tag clock trees stack their
-buffers, so the partition's figures below are still r08's
-(`runs/r16_part_routability.rst`). r18 gives each small gated subtree one
-clock buffer and reads setup -33.0 ps and hold -1.8 ps at global route; its
-detailed route, run twice, held 36 markers from iteration 5 on,
-on the reorder buffer's pixel field clocks, and was stopped in the stubborn
-tiles iteration (`runs/r18_part_tag_gates.rst`). r21 gives the pixel gates
-one buffer a leaf as well (BUFx12 in those rows 323 to 178) and reads setup
--25.0 ps and hold -6.7 ps at global route, with the gated flops' clock
-arrivals spread over 108.6 ps against r18's 80.8 ps; it is not routed yet
-(`runs/r21_part_pixel_gates.rst`). The top of r17 carries the pixel port's
-skid register (commit a927f5b, design review D12), lockup latches fed by
-their falling edge, tap 0 of the shift delay line as a clock of its own and
-the grid fix for M5.W.3 (`runs/r17_top_latch_edges.rst`); it routed to 0
-markers, but its routed database was lost before it was written. r19 feeds
-the partitions' outgoing latches from their own clock feeds, and r20 takes
-the partition clock pins off the tree builder, whose latency balance had
-delayed the top's whole tree by 440 ps to match the partitions' longest
-tree path: the core flops' mean clock arrival at SS falls from 1,148 to 873
-ps, func hold passes at both corners at the test-mode hold stage, and every
-lockup latch lies within 35 ps of the mean on the global-route estimate
-(`runs/r19_top_outgoing_latches.rst`, `runs/r20_top_short_tree.rst`). r22
-repeats r20 with the latch relays on tree buffers only (partition pins
-within 67 ps at SS). r19, r20 and r22 are not routed, so the top's figures
-below are still r14's. The fill bus into the partitions still fails flat
-timing and leads the top's setup at global route (-69.8 ps in r22, a
-1.18 ns edge at the partition pin, `runs/r22_top_relay_feeds.rst`); design review D2 gives the register copies that would remove it,
-which the top's 8 chains of 500 cannot take.
+Closed, by the sign-off: routing and LVS of the top, IR of both levels,
+crossings, gate-level simulation, coverage, mutants, equivalence, grid,
+parasitics, corners and constraints; the partition's timing, slew and
+clock items (r23); by our own checks: the partition's shift-group skew
+(r23), scan shift through all 76 chains (r08, r14; the partition's 17 again
+on r23), the four-state reset check, SLVT share, shift-mode and flat
+functional IR (on r10), and the floorplan and scan rules.
+
+Open, each in `signoff/pending` with its figure and reason: the partition's
+routing, DRC and LVS (r23's 9 markers); setup, hold, slew, port skew and
+clock slew of the top; shift-group skew of the top; the top's M5.W.3 DRC
+class; and flat timing across the hierarchy. The top has not been routed
+since r14: r19 to r22 rebuilt its clock tree at global route on r08's
+partition views (`runs/r19_top_outgoing_latches.rst` to
+`runs/r22_top_relay_feeds.rst`), and r24 repeats r22's flow on r21's
+partition views with the partitions' data inputs limited to an 80 ps edge
+(`runs/r24_top_input_edges.rst`). The fill bus into the partitions still
+fails flat timing; design review D2 gives the register copies that would
+remove it, which the top's 8 chains of 500 cannot take.
 
 ## Targets and results
 
@@ -74,23 +63,23 @@ which the top's 8 chains of 500 cannot take.
 | Ray-to-pixel latency, no contention | <= 28 cycles | 27 | partition bench `latency` |
 | Latency with a seam crossing | <= 46 cycles | 45 | partition bench `latency` |
 | Core clock at SS, partition placed (ideal clocks) | 943 ps, WNS >= -47 ps before the tree | -18.3 ps | r01 |
-| Core clock at SS, partition routed and extracted (sign-off) | setup >= 0 | -56.3 ps, 7 of 15,568 endpoints (no ECO) | r08 |
-| Hold, partition, every mode, FF / TT / SS (sign-off) | >= 0 | -68.6 / -52.0 / -27.9 ps (no ECO) | r08 |
-| Partition data slew and capacitance (sign-off) | 0.32 ns, Liberty caps | 111 pins over at SS (worst 0.80 ns), 1 cap | r08 |
-| Partition clocks: port skew, clock slew at TT (sign-off) | 47.2 ps, 60 ps | 119.7 ps (2 registers), 158 ps (2 pins) | r08 |
-| Partition detailed route | clean | 0 markers (sign-off `routing` pass) | r08 |
-| Partition DRC and LVS (sign-off) | clean | pass (DRC deck on 40 of 198 windows; LVS traces metal and vias) | r08 |
-| Static IR, partition share at workload power (sign-off, SRAM power estimated) | <= 0.4% | VDD 0.23%, VSS 0.25% | r08 |
-| Skew within the partition's shift group | < 100 ps | 236.0 ps at SS, 144.4 ps at FF | `make shift-skew-part`, r08 |
-| SLVT share, partition | <= 32% of cells | 21.16% of 57,905 cells (routed) | `make slvt-part`, r08 |
+| Core clock at SS, partition routed and extracted (sign-off) | setup >= 0 | +4.7 ps after the threshold-swap ECO (-5.0 ps before it) | r23 |
+| Hold, partition, every mode, FF / TT / SS (sign-off) | >= 0 | +6.4 / +10.9 / +13.0 ps | r23 |
+| Partition data slew and capacitance (sign-off) | 0.32 ns, Liberty caps | 0 pins over (worst 0.260 ns, 17.9 fF against 23.0 fF) | r23 |
+| Partition clocks: port skew, clock slew at TT (sign-off) | 47.2 ps, 60 ps | 21.6 ps, 51.6 ps | r23 |
+| Partition detailed route | clean | 9 markers, 7 in one spot of the reorder buffer's rows (r08: 0) | r23 |
+| Partition DRC and LVS (sign-off) | clean | LVS 3 shorts and DRC 2 M4.AUX.3 at the route's markers (DRC deck on 40 of 198 windows; LVS traces metal and vias); r08 passed both | r23 |
+| Static IR, partition share at workload power (sign-off, SRAM power estimated) | <= 0.4% | VDD 0.17%, VSS 0.25% | r23 |
+| Skew within the partition's shift group | < 100 ps | 84.0 ps at SS, 51.4 ps at FF | `make shift-skew-part`, r23 |
+| SLVT share, partition | <= 32% of cells | 21.49% of 57,206 cells (routed) | `make slvt-part`, r23 |
 | Partition utilization | 54% | 55.3% | r01 |
 | Partition outline | 1.6:1, long side east-west | 1.600:1 | r01 |
-| Partition cells (estimate 25,000) | ceiling 50,000 | 44,437 after synthesis; 57,905 routed, with about 9,100 hold buffers | r08 |
+| Partition cells (estimate 25,000) | ceiling 50,000 | 44,437 after synthesis; 57,206 routed | r23 |
 | Top cells of its own (estimate 14,000) | ceiling 28,000 | 20,149 placed | r03 |
 | SLVT share, top | <= 32% of cells | 13.84% of 31,920 cells (routed) | `make slvt-top`, r10 |
 | Floorplan: partitions in a row, channels under 10 um | 6 um channels | met, checked | r03 |
 | SRAMs | 36 | 36 (8 per partition, 4 in the top) | RTL |
-| Scan chains | <= 500 flops, one shift group each | partition: 17 chains of at most 437 (r08); top: 8 chains of at most 478; all 76 shifted through from the TAP on the routed netlists of both levels, 33,488 scan flops, 15,560 bits, 0 wrong | `make scan-part`, `make scan-top`, r08, r14 |
+| Scan chains | <= 500 flops, one shift group each | partition: 17 chains of at most 437 (r08; on r23's routed netlist 2,236 bits through all 17, 0 wrong); top: 8 chains of at most 478; all 76 shifted through from the TAP on the routed netlists of both levels, 33,488 scan flops, 15,560 bits, 0 wrong | `make scan-part`, `make scan-top`, r08, r14 |
 | Core clock at SS, top routed and extracted (sign-off, r08 partition views) | setup >= 0 | -35.8 ps, 96 of 10,842 endpoints, `m_axi_rdata[150]` into `u_axi_read` | r14 |
 | Hold, top, every mode (sign-off) | >= 0 | shift and capture SS -37.4 ps (into a reset synchronizer's scan input), FF -28.9 ps and func FF -23.7 ps (`pix_ready` into a line buffer SRAM, removed by commit a927f5b) | r14 |
 | Top detailed route and GDS | clean | 0 markers after 9 iterations (sign-off `routing` pass) | r14 |
