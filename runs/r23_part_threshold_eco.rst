@@ -38,11 +38,11 @@ the route, extracted in a session of their own.
 Results
 -------
 
-The tree, repair and global route repeated r21 exactly at 8 threads where
-r21 ran them at 4 (setup -24.98 ps, TNS -67.92 ps, hold -6.72 ps at global
-route; no overflow), and so did the detailed route: 18,770, 3,248, 2,407,
-151, 30, 11 and 9 markers in iterations 0 to 6 (2 h 8 min beside other
-runs).
+The tree, repair and global route at 8 threads gave the figures of r21,
+which ran them at 4 (setup -24.98 ps, TNS -67.92 ps, hold -6.72 ps at
+global route; no overflow), and so did the detailed route: 18,770, 3,248,
+2,407, 151, 30, 11 and 9 markers in iterations 0 to 6 (2 h 8 min beside
+other runs), the last 9 at the same places.
 
 =================================== ======================= ======================
 Stage                               Setup WNS (ps)          Hold WNS (ps)
