@@ -142,9 +142,9 @@ puts "cts: $merged small gated subtrees on one buffer a leaf, $removed buffers t
 # u_seam's 24 entry gates with their subtrees' root buffers at x 80 to 101,
 # y 80 to 84 um in the gather crossbar (r25, 28 of its 29 last markers).
 # Each cell given takes the nearest bin of spread_bin um whose cells stay
-# under spread_density of its area: first the gated leaf buffers and the
-# gated subtrees' root buffers, then their clock gates at the middle of
-# their loads, and after the balancing its buffers.
+# under spread_density of its area: first every leaf buffer (from the middle
+# of its flops) and the gated subtrees' root buffers, then their clock gates
+# at the middle of their loads, and after the balancing its buffers.
 proc spread_clock_cells {leaves gates} {
   global spread_bin spread_density
   set block [ord::get_db_block]
@@ -263,8 +263,80 @@ proc spread_by_name {a b} {
   string compare [$a getName] [$b getName]
 }
 
+# Leaf buffers at their flops
+# The tree builder puts the leaf buffers of a subtree at the branch points
+# of its H-tree over the subtree's bounding box, not at their flops. r27's
+# routed partition had 358 of its 692 leaf buffers more than 5 um from the
+# middle of their flops and 24 more than 20 um (up to 53.6 um). The clock
+# slew misses of r27 (66.4 ps at TT) sat on one such leaf: a BUFx12 29 um
+# west of its 8 flops, which stand in one column at the east edge. And
+# u_seam's 24 entries, whose 75 flops each spread over 70 x 36 um of the
+# gather crossbar, took the same 8 branch points each: 24 leaf buffers
+# stacked on each point, where r25's and r27's last router markers lay (the
+# VDD short of r27 at (71.8, 87.2) um is on the wire of the leaf buffer that
+# stands there). Every buffer that drives flops alone moves to the middle of
+# its flops, and is then spread with the gated subtrees' buffers below.
+proc leaf_flop_centre {buffer} {
+  set output [[$buffer findITerm Y] getNet]
+  if {$output eq "NULL"} {
+    return {}
+  }
+  set xs {}
+  set ys {}
+  set dummies {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    # The builder's dummy loads (inverters that drive nothing) go with it.
+    set dummy_output [$load findITerm Y]
+    if {$dummy_output ne "NULL" && [$dummy_output getNet] eq "NULL"} {
+      lappend dummies $load
+      continue
+    }
+    if {[[$load getMaster] isBlock] || [[$iterm getMTerm] getName] ne "CLK"
+        || [string match ICG* [[$load getMaster] getName]]} {
+      return {}
+    }
+    set box [$load getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] == 0} {
+    return {}
+  }
+  return [list [expr {round(double([tcl::mathop::+ {*}$xs]) / [llength $xs])}] \
+               [expr {round(double([tcl::mathop::+ {*}$ys]) / [llength $ys])}] $dummies]
+}
+
+set centred {}
+set centre_distance 0.0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set centre [leaf_flop_centre $inst]
+  if {$centre eq ""} continue
+  lassign $centre cx cy dummies
+  set box [$inst getBBox]
+  set x [expr {$cx - ([$box xMax] - [$box xMin]) / 2}]
+  set y [expr {$cy - ([$box yMax] - [$box yMin]) / 2}]
+  lassign [$inst getLocation] old_x old_y
+  set centre_distance [expr {$centre_distance + abs($x - $old_x) + abs($y - $old_y)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend centred $inst
+  foreach dummy $dummies {
+    $dummy setLocation $x $y
+    $dummy setPlacementStatus PLACED
+    lappend centred $dummy
+  }
+}
+if {[llength $centred] == 0} {
+  error "cts: no leaf buffer found to centre"
+}
+puts [format "cts: %d leaf buffers and their dummy loads moved to the middle of their flops, %.1f um on average" \
+  [llength $centred] [expr {$centre_distance / [llength $centred] / $dbu}]]
+
 # Gated leaf buffers, gated subtree roots and their gates
-set leaves {}
+set leaves $centred
 set gates {}
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
@@ -276,7 +348,11 @@ foreach gate [$block getInsts] {
     }
   }
   if {[llength $roots] > 0} {
-    lappend leaves {*}$roots
+    foreach root $roots {
+      if {[lsearch -exact $leaves $root] < 0} {
+        lappend leaves $root
+      }
+    }
     lappend gates $gate
   }
 }

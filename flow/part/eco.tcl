@@ -390,6 +390,86 @@ while {$spread > $eco_skew_target && $skew_swaps < $eco_skew_swaps} {
 }
 puts [format "eco: scan flops' clock arrivals spread %.1f ps at SS after %d swaps" $spread $skew_swaps]
 
+# Data slew: the sign-off holds every data pin to 320 ps at SS. r27's
+# route left 8 pins over it (up to 402 ps), on nets that INVx1 cells of
+# u_tile_bank drive 37 to 51 um into u_gather around a crowded spot, where
+# the repair at global route had seen them 20% under. The driver of each
+# net whose worst load edge is over eco_slew_target takes a faster twin
+# while the edge shrinks and the driver's outputs keep the hold margin (or
+# lose nothing where they were short already).
+set eco_slew_target 300
+
+proc slew_drivers {} {
+  global block eco_slew_target
+  set worst [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "NULL" || [[$driver getMaster] isBlock]} continue
+    set high 0
+    foreach iterm $loads {
+      set slew [get_property [pin_named "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+      if {[string is double -strict $slew]} {
+        set high [expr {max($high, $slew)}]
+      }
+    }
+    if {$high > $eco_slew_target} {
+      dict set worst $driver [list $net $loads $high]
+    }
+  }
+  return $worst
+}
+
+proc net_slew {loads} {
+  set high 0
+  foreach iterm $loads {
+    set slew [get_property [pin_named "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+    if {[string is double -strict $slew]} {
+      set high [expr {max($high, $slew)}]
+    }
+  }
+  return $high
+}
+
+set slew_work [slew_drivers]
+set slew_swaps 0
+set slew_short 0
+dict for {driver entry} $slew_work {
+  lassign $entry net loads high
+  set start $high
+  while {$high > $eco_slew_target} {
+    set master [$driver getMaster]
+    set next [twin $master -1]
+    if {$next eq "NULL"} break
+    set hold_before [cell_slack $driver hold]
+    $driver swapMaster $next
+    set new_high [net_slew $loads]
+    set hold_after [cell_slack $driver hold]
+    if {$new_high < $high - 1 && ($hold_after >= $eco_hold_margin || $hold_after >= $hold_before)} {
+      set high $new_high
+      incr slew_swaps
+    } else {
+      $driver swapMaster $master
+      break
+    }
+  }
+  if {$high > $eco_slew_target} {
+    incr slew_short
+  }
+  puts [format "eco: slew on %s, driven by %s (%s): %.1f to %.1f ps" [$net getName] [$driver getName] \
+          [[$driver getMaster] getName] $start $high]
+}
+puts [format "eco: slew, %d nets over %.0f ps at SS, %d swaps, %d still over" \
+        [dict size $slew_work] $eco_slew_target $slew_swaps $slew_short]
+
 for {set pass 1} {$pass <= $eco_passes} {incr pass} {
   set swaps [fix_pass hold]
   incr swaps [fix_pass setup]
