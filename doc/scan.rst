@@ -171,3 +171,34 @@ floorplan check traces every chain and its flops' clocks in the stitched
 database (``make check-floorplan-top``).
 
 .. include:: generated/eac_top_chains.rst
+
+A few links of the top's chains are long, up to 322 um on the current
+placement. A link from a flop that is longer than 50 um starts at a scan
+buffer (BUFx2) placed beside that flop, so the flop's functional net carries
+one buffer input instead of the scan wire. At SS the rising QN of SDFHx1
+slows by 5.1 ps per fF, and the placement estimate gives 0.173 fF/um, so
+50 um of scan wire costs the flop's functional path about 44 ps, under 5% of
+the period. The links from the ``scan_in`` buffers get no link buffer,
+because those buffers drive nothing else. The long wire behind each buffer
+is left to the repair stage like any other net.
+
+The chains stage on the r26 floorplan with r27's partition views (worktree
+run) placed 38 link buffers, 29 between flops and 9 ahead of a ``scan_out``
+buffer, and kept the scan order and chain lengths:
+
+============================ ============== =============
+Chains stage                 Without        With link
+                             link buffers   buffers
+============================ ============== =============
+Flop links over 50 / 200 um  38 / 15        0 / 0
+Worst setup slack (func, SS) -194.0 ps      -127.2 ps
+Total negative slack         -4,235 ps      -480 ps
+``desc_index[10]`` QN load   61.9 fF        6.0 fF
+Cells                        35,673         35,711
+============================ ============== =============
+
+Before, the worst path started at ``u_tile_fetch/desc_index[10]``, whose
+322 um link gave its QN a 758 ps edge. With its buffer that path has
++95.0 ps. The remaining miss (-127.2 ps) is on
+``u_tile_fetch/desc_state[2]``, the path from the core reset synchronizer
+that reads -121.7 ps before stitching.

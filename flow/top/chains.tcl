@@ -152,16 +152,32 @@ proc output_net {inst pin} {
   return $net
 }
 
-set report [open $build/reports/scan_chains.txt w]
+# Link buffers
+# A QN also drives its flop's functional loads, so a link longer than
+# scan_reach starts at a buffer of its own beside the flop, and the
+# functional net carries one buffer input in place of the scan wire.
+# At SS, 50 um of scan wire adds about 44 ps to the QN's functional path.
+set scan_reach 50.0
+set reach [expr {$scan_reach * $dbu}]
+set link_buffers 0
+proc link_buffer {flop net name} {
+  global block buffer_master link_buffers
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set box [$flop getBBox]
+  $buffer setLocation [$box xMax] [$box yMin]
+  $buffer setOrient [$flop getOrient]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set buffered [odb::dbNet_create $block "${name}_out"]
+  [$buffer findITerm Y] connect $buffered
+  incr link_buffers
+  return $buffered
+}
+
 set listing [open $build/reports/scan_order.txt w]
-puts $report "# eac_top scan chains, stitched by location on 3_2_dpl.odb"
-puts $report "# Every link is QN to SI, so a bit shifts in inverted at each flop. The flop"
-puts $report "# at position p (from 1 at scan_in) holds scan_in inverted p - 1 times, and"
-puts $report "# scan_out is scan_in inverted when the length is odd. Every chain lies in"
-puts $report "# the top's shift group (tap 2 of the test clock line in shift)."
-puts $report [format "# %-5s %6s %-12s %-13s %9s %8s  %s" chain length "scan in" "scan out" inverting "wire um" "first flop, last flop"]
 puts $listing "# chain position flop"
 
+set rows {}
 set total_wire 0.0
 set tie_nets {}
 dict for {chain members} $order {
@@ -189,12 +205,20 @@ dict for {chain members} $order {
   # Flop to flop
   set previous [pin_center $in_port]
   set wire 0.0
+  set position 0
+  set chain_buffers $link_buffers
+  set last ""
   foreach flop $members {
-    [$flop findITerm SI] connect $link
     set here [inst_center $flop]
+    if {$last ne "" && [distance [inst_center $last] $here] > $reach} {
+      set link [link_buffer $last $link "scan_link_buffer_${bit}_$position"]
+    }
+    [$flop findITerm SI] connect $link
     set wire [expr {$wire + [distance $previous $here]}]
     set previous $here
     set link [output_net $flop QN]
+    set last $flop
+    incr position
   }
   set wire [expr {($wire + [distance $previous [pin_center $out_port]]) / $dbu}]
   set total_wire [expr {$total_wire + $wire}]
@@ -214,20 +238,35 @@ dict for {chain members} $order {
   if {$tie_net ne "NULL"} {
     lappend tie_nets $tie_net
   }
+  if {[distance [inst_center $last] [inst_center $driver]] > $reach} {
+    set link [link_buffer $last $link "scan_link_buffer_${bit}_$position"]
+  }
   [$driver findITerm A] disconnect
   [$driver findITerm A] connect $link
 
   set length [llength $members]
-  puts $report [format "  %-5d %6d %-12s %-13s %9s %8.0f  %s %s" $bit $length $in_port $out_port \
-    [expr {$length % 2 ? "yes" : "no"}] $wire [[lindex $members 0] getName] [[lindex $members end] getName]]
+  lappend rows [format "  %-5d %6d %-12s %-13s %9s %8.0f %7d  %s %s" $bit $length $in_port $out_port \
+    [expr {$length % 2 ? "yes" : "no"}] $wire [expr {$link_buffers - $chain_buffers}] \
+    [[lindex $members 0] getName] [[lindex $members end] getName]]
   set position 0
   foreach flop $members {
     puts $listing "$bit [incr position] [$flop getName]"
   }
 }
+close $listing
+
+set report [open $build/reports/scan_chains.txt w]
+puts $report "# eac_top scan chains, stitched by location on 3_2_dpl.odb"
+puts $report "# Every link is QN to SI, so a bit shifts in inverted at each flop. The flop"
+puts $report "# at position p (from 1 at scan_in) holds scan_in inverted p - 1 times, and"
+puts $report "# scan_out is scan_in inverted when the length is odd. Every chain lies in"
+puts $report "# the top's shift group (tap 2 of the test clock line in shift)."
+puts $report [format "# %d links from a flop longer than %.0f um start at a scan buffer (%s) beside the flop." \
+  $link_buffers $scan_reach $scan_buffer]
+puts $report [format "# %-5s %6s %-12s %-13s %9s %8s %7s  %s" chain length "scan in" "scan out" inverting "wire um" buffers "first flop, last flop"]
+puts $report [join $rows \n]
 puts $report [format "# %d flops in %d chains, %.0f um of chain wire (centre to centre)" $count $scan_chains $total_wire]
 close $report
-close $listing
 
 # Tie cells left without a load
 foreach net [lsort -unique $tie_nets] {
@@ -242,6 +281,7 @@ foreach net [lsort -unique $tie_nets] {
 
 puts [format "chains: %d flops in %d chains of at most %d, %.0f um of chain wire" \
   $count $scan_chains [expr {$base + ($extra > 0)}] $total_wire]
+puts [format "chains: %d link buffers on links over %.0f um" $link_buffers $scan_reach]
 
 # Legalize the new buffers
 set_kit_rc
