@@ -4,11 +4,11 @@
 // placed beside each partition's fill pins, so that no register drives the
 // whole spine. The head beat is offered to every partition at once and stays
 // until each has taken it; a partition that has taken it sees valid low until
-// the next beat. Head and tail load by register enables, since their loads
-// follow all four readies and would come too late for a clock gate's enable.
+// the next beat.
 module eac_fill_drops (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_enable,
   input  logic              in_valid,
   output logic              in_ready,
   input  logic [255:0]      in_data,
@@ -20,6 +20,7 @@ module eac_fill_drops (
   logic [1:0]   count;
   logic [1:0]   count_next;
   logic [255:0] tail_data;
+  logic         tail_clk;
   logic [3:0]   taken;
 
   wire       beat_valid = (count != 2'd0);
@@ -54,16 +55,22 @@ module eac_fill_drops (
   wire         tail_load = push && (count == 2'd1) && !pop;
   wire [255:0] head_next = (count == 2'd2) ? tail_data : in_data;
 
-  always_ff @(posedge clk) begin
-    if (tail_load) begin
-      tail_data <= in_data;
-    end
+  eac_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (tail_load),
+    .test_enable (scan_enable),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    tail_data <= in_data;
   end
 
   // Head copies, one for each drop
   for (genvar k = 0; k < 4; k++) begin : g_drop
     eac_fill_head u_head (
       .clk         (clk),
+      .scan_enable (scan_enable),
       .load        (head_load),
       .next_data   (head_next),
       .data        (out_data[k])

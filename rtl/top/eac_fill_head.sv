@@ -1,21 +1,26 @@
-// Head beat register of one partition drop. The hierarchy is kept so that
-// synthesis does not merge the four copies, which take the same inputs and
-// are placed apart under their partitions. The load is a plain register
-// enable rather than a clock gate: it follows every partition's ready and
-// reaches the farthest copy late in the cycle, and a gate wants its enable
-// before its own clock, some 200 ps ahead of the flops' (r29 record).
+// Head beat register of one partition drop, loaded through its own clock gate.
+// The hierarchy is kept so that synthesis does not merge the four copies, which
+// take the same inputs and are placed apart under their partitions.
 (* keep_hierarchy *)
 module eac_fill_head (
   input  logic         clk,
+  input  logic         scan_enable,
   input  logic         load,
   input  logic [255:0] next_data,
   output logic [255:0] data
 );
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      data <= next_data;
-    end
+  logic head_clk;
+
+  eac_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_enable),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    data <= next_data;
   end
 
 endmodule

@@ -271,6 +271,7 @@ module eac_top (
   eac_fill_drops u_fill_drops (
     .clk         (top_clk),
     .rst_n       (core_rst_n),
+    .scan_enable (scan_enable),
     .in_valid    (fill_valid),
     .in_ready    (fill_ready),
     .in_data     (fill_data),
