@@ -238,8 +238,16 @@ that motivated each one.
        endpoint of the tile fetch's descriptor state, whose cone runs from
        the core reset synchronizer at the east end to the centre and back,
        against +33.4 ps for the same flow on the design before the copies.
-       The top bench, coverage and mutants pass on the RTL. The routed flat
-       timing run that settles it is still to come.
+       The top bench, coverage and mutants pass on the RTL. On r27's
+       partition views (r29, global route) the copies' clock gate enables
+       miss setup at SS by up to 132.5 ps: the head load follows all four
+       partitions' ``fill_ready`` across the spine, and a gate checks its
+       enable at its own clock, about 210 ps ahead of its 256 flops. Loading
+       the copies by register enable instead was tried and taken back (r29
+       record): the enable's buffer tree to 256 multiplexer selects cost as
+       much, and after the tree's repair 1,030 head flops missed (TNS
+       -77,032 ps against -343 ps). The routed flat timing run that settles
+       the fill bus is still to come.
    * - D3
      - The spine SRAMs turned R90 give the router no access point on their M4
        pins (DRT-0073), so the top cannot be routed as planned.

@@ -35,9 +35,10 @@ r24 eac_top  GRT, stopped   -18.8    -34.8    +7.6      0        --  --         
 r25 eac_part GDS, sign-off  -2.5     -2.5     +8.0      0        29  18,662 die  r25_part_spread_clock_cells.rst
 r26 eac_top  chains, ideal  -189.5   -4,352   --        --       --  --          r26_top_fill_copies.rst
 r27 eac_part GDS, sign-off  +0.7     0        +5.9      0        2   18,662 die  r27_part_spread_roots.rst
+r28 eac_part GDS, sign-off  +1.7     0        +8.0      0        0   18,662 die  r28_part_leaf_centres.rst
 === ======== ============== ======== ======== ========= ======== === =========== ===================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
-each level. It is written by ``signoff run --record`` (eac_part: r27, eac_top: r10) and
+each level. It is written by ``signoff run --record`` (eac_part: r28, eac_top: r10) and
 committed as written; the sign-off's ``record`` check compares later runs
 with it.

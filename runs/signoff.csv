@@ -3,18 +3,18 @@ eac_part,bench_latency_cycles,27
 eac_part,bench_pixels_per_17_clocks,16
 eac_part,bench_seam_latency_cycles,45
 eac_part,bench_seam_pixels_per_16,1
-eac_part,cell_area_um2,7713.16
+eac_part,cell_area_um2,7766.5
 eac_part,core_area_um2,17468
 eac_part,die_area_um2,18662.4
 eac_part,excepted_endpoints,0
 eac_part,exceptions,3
-eac_part,hold_slack_ns,0.005872
+eac_part,hold_slack_ns,0.008012
 eac_part,period_ns,0.943
-eac_part,power_mw,52.4055
-eac_part,setup_slack_ns,0.000674
+eac_part,power_mw,52.6052
+eac_part,setup_slack_ns,0.001653
 eac_part,synth_cells,44437
 eac_part,timed_endpoints,47748
-eac_part,wire_length_um,351213
+eac_part,wire_length_um,359690
 eac_top,bench_cluster_pixels_per_17_clocks,64
 eac_top,bench_seam_pixels_per_16,1
 eac_top,bench_steady_end_ns,2732.8

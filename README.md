@@ -18,49 +18,45 @@ and `eac_top`.
 SRAMs below. `runs/r14_top_routed.rst` has a close-up of the spine.*
 
 **Status: not signed off.** Both levels have been taken to GDS and through
-the whole sign-off. The partition's latest is r27 (flow of commit d89daea),
+the whole sign-off. The partition's latest is r28 (flow of commit f97d16e),
 the top's r14 on r08's partition views (commit 5161342). The figures in the
 table below come from those runs unless a row names another one.
 
-The partition in r27 (`runs/r27_part_spread_roots.rst`): setup, hold,
-capacitance and port skew pass, as do rtl, structure, crossings,
-equivalence, gate-level simulation, power, IR, parasitics, coverage and
-mutants. Routing, DRC and LVS fail on 2 router markers at the root buffers
-of `u_seam`'s gated subtrees in the gather crossbar, one of them a VDD
-short. The tree stage now spreads clock gates, gated leaf and root buffers
-and balancing buffers that the tree builder stacked in one spot, which
-cleared the reorder buffer's spot of r18 to r23 (r25 needed 2,467 hold
-buffers after the tree where r23 needed 6,182, and r27, with the roots and
-balancing buffers spread too, 7,014), but r23's clock pin slew and data
-slew now miss on 7 and 8 pins (66.4 ps at TT, 0.402 ns at SS). The pass-through
-port buffers stand at their pins, so the views give `pt_in` and `pt_out`
-under 10 fF (r23: 20.8 and 28.2 fF) and `pt_out` a 44 ps edge into the next
-partition at SS; the top has not yet been rebuilt on these views.
+The partition in r28 (`runs/r28_part_leaf_centres.rst`) routes clean for
+the first time since r08: routing, DRC and LVS pass, as do setup, hold,
+capacitance, port skew, IR, rtl, structure, crossings, equivalence,
+gate-level simulation, power, parasitics, coverage and mutants. The tree
+stage now puts every leaf buffer at the middle of its flops, where the tree
+builder had left them at the branch points of its H-trees (24 of them more
+than 20 um away in r27, and 24 stacked on each of 8 points in the gather
+crossbar, where r25's and r27's last router markers were). Two checks
+remain open, both on a handful of nets whose routes run several times
+their pin span in `u_tile_bank`'s output region: data slew (8 pins at SS,
+worst 0.573 ns) and clock pin slew on one leaf net (179.5 ps at TT).
 
-Closed, by the sign-off: routing and LVS of the top, IR of both levels,
-crossings, gate-level simulation, coverage, mutants, equivalence, grid,
-parasitics, corners and constraints; the partition's setup, hold, capacitance
-and port skew (r27); by our own checks: the partition's shift-group skew
-(r27), scan shift through every chain (all 76 on the routed r08 and r14;
-the partition's 17 again on r27; all 78 of the design with the fill head
-copies on r26's stitched top), the four-state reset check, SLVT share, shift-mode and flat
-functional IR (on r10), and the floorplan and scan rules.
+Closed, by the sign-off: the partition's routing, DRC, LVS, setup, hold,
+capacitance and port skew (r28); routing and LVS of the top, IR of both
+levels, crossings, gate-level simulation, coverage, mutants, equivalence,
+grid, parasitics, corners and constraints; by our own checks: the
+partition's shift-group skew (r28), scan shift through every chain (all 76
+on the routed r08 and r14; the partition's 17 again on r28; all 78 of the
+design with the fill head copies on r26's stitched top), the four-state
+reset check, SLVT share, shift-mode and flat functional IR (on r10), and
+the floorplan and scan rules.
 
 Open, each in `signoff/pending` with its figure and reason: the partition's
-routing, DRC and LVS (r27's 2 markers), clock pin slew and data slew (r27); setup, hold, slew, port skew and
-clock slew of the top; shift-group skew of the top; the top's M5.W.3 DRC
-class; and flat timing across the hierarchy. The top has not been routed
-since r14: r19 to r22 rebuilt its clock tree at global route on r08's
-partition views (`runs/r19_top_outgoing_latches.rst` to
-`runs/r22_top_relay_feeds.rst`), and r24 repeats r22's flow on r21's
-partition views with the partitions' data inputs limited to an 80 ps edge
-(`runs/r24_top_input_edges.rst`). The fill bus into the partitions failed
-flat timing from one shared head register (r10, r14). The head beat is now
-held in one copy per partition drop, placed under its partition's fill pins,
-and the top has 10 chains of its own for them (design review D2 and D13,
-`runs/r26_top_fill_copies.rst`); the top has been taken only to its
-stitched placement with them, where setup misses by 114 ps on the tile
-fetch's descriptor state.
+data slew and clock pin slew (r28); setup, hold, slew, port skew and clock
+slew of the top; shift-group skew of the top; the top's M5.W.3 DRC class;
+and flat timing across the hierarchy. The top has not been routed since
+r14: r19 to r22 rebuilt its clock tree at global route on r08's partition
+views, r24 repeated that on r21's views, and r26 took the design with the
+fill head copies (design review D2 and D13) to its stitched placement.
+The top's global route stage now holds the nets on partition and SRAM pins
+through its first slew repair, which had legalized the whole top after
+nearly every buffer (commit 3a5dc08), and its chains put a scan buffer on
+every link over 50 um (commit 7dd4bf4). On r27's views the top's worst
+setup is now the fill head copies' clock gate enables, which follow all
+four partitions' `fill_ready` across the spine (design review D2).
 
 ## Targets and results
 
@@ -72,23 +68,23 @@ fetch's descriptor state.
 | Ray-to-pixel latency, no contention | <= 28 cycles | 27 | partition bench `latency` |
 | Latency with a seam crossing | <= 46 cycles | 45 | partition bench `latency` |
 | Core clock at SS, partition placed (ideal clocks) | 943 ps, WNS >= -47 ps before the tree | -18.3 ps | r01 |
-| Core clock at SS, partition routed and extracted (sign-off) | setup >= 0 | +0.67 ps after the threshold-swap ECO (-5.53 ps before it) | r27 |
-| Hold, partition, every mode, FF / TT / SS (sign-off) | >= 0 | +5.9 / +12.3 / +15.3 ps | r27 |
-| Partition data slew and capacitance (sign-off) | 0.32 ns, Liberty caps | slew: 8 pins over at SS, worst 0.402 ns (r23: 0 pins, worst 0.260 ns); capacitance: 0 pins over | r27 |
-| Partition clocks: port skew, clock slew at TT (sign-off) | 47.2 ps, 60 ps | 20.4 ps; 66.4 ps on 7 of 7,416 pins (r23: 51.6 ps) | r27 |
-| Partition detailed route | clean | 2 markers at `u_seam`'s subtree roots (r23: 9, r08: 0) | r27 |
-| Partition DRC and LVS (sign-off) | clean | LVS 1 short and DRC 2 M4.AUX.3 at the route's VDD short (DRC deck on 40 of 198 windows; LVS traces metal and vias); r08 passed both | r27 |
-| Static IR, partition share at workload power (sign-off, SRAM power estimated) | <= 0.4% | VDD 0.20%, VSS 0.26% | r27 |
-| Skew within the partition's shift group | < 100 ps | 56.4 ps at SS, 34.7 ps at FF | `make shift-skew-part`, r27 |
-| SLVT share, partition | <= 32% of cells | 22.00% of 57,094 cells (routed) | `make slvt-part`, r27 |
+| Core clock at SS, partition routed and extracted (sign-off) | setup >= 0 | +1.65 ps after the threshold-swap ECO (-2.77 ps before it) | r28 |
+| Hold, partition, every mode, FF / TT / SS (sign-off) | >= 0 | +8.0 / +13.4 / +16.6 ps | r28 |
+| Partition data slew and capacitance (sign-off) | 0.32 ns, Liberty caps | slew: 8 pins over at SS (worst 0.573 ns), 5 at TT, 25 at FF, on five nets routed far round (r23: 0 pins, worst 0.260 ns); capacitance: 0 pins over | r28 |
+| Partition clocks: port skew, clock slew at TT (sign-off) | 47.2 ps, 60 ps | 22.6 ps; 179.5 ps on 1 of 7,416 pins (r27: 66.4 ps on 7, r23: 51.6 ps) | r28 |
+| Partition detailed route | clean | 0 markers after 6 iterations (r27: 2, r23: 9) | r28 |
+| Partition DRC and LVS (sign-off) | clean | pass (DRC deck on 40 of 198 windows; LVS traces metal and vias) | r28 |
+| Static IR, partition share at workload power (sign-off, SRAM power estimated) | <= 0.4% | 0.27% on the worse rail | r28 |
+| Skew within the partition's shift group | < 100 ps | 76.1 ps at SS, 69.4 ps at FF | `make shift-skew-part`, r28 |
+| SLVT share, partition | <= 32% of cells | 21.40% of 57,792 cells (routed) | `make slvt-part`, r28 |
 | Partition utilization | 54% | 55.3% | r01 |
 | Partition outline | 1.6:1, long side east-west | 1.600:1 | r01 |
-| Partition cells (estimate 25,000) | ceiling 50,000 | 44,437 after synthesis; 57,094 routed | r27 |
+| Partition cells (estimate 25,000) | ceiling 50,000 | 44,437 after synthesis; 57,792 routed | r28 |
 | Top cells of its own (estimate 14,000) | ceiling 28,000 | 20,149 placed | r03 |
 | SLVT share, top | <= 32% of cells | 13.84% of 31,920 cells (routed) | `make slvt-top`, r10 |
 | Floorplan: partitions in a row, channels under 10 um | 6 um channels | met, checked | r03 |
 | SRAMs | 36 | 36 (8 per partition, 4 in the top) | RTL |
-| Scan chains | <= 500 flops, one shift group each | partition: 17 chains of at most 437 (r08; on r27's routed netlist 2,236 bits through all 17, 0 wrong); top: 10 chains of at most 473 (r26, stitched placement); all 78 shifted through from the TAP on r26's stitched top with r23's routed partition, 34,388 scan flops, 15,152 bits, 0 wrong (the 76 of the design before the fill head copies on the routed r14: 15,560 bits, 0 wrong) | `make scan-part`, `make scan-top`, r27, r26, r14 |
+| Scan chains | <= 500 flops, one shift group each | partition: 17 chains of at most 437 (r08; on r28's routed netlist 2,236 bits through all 17, 0 wrong); top: 10 chains of at most 473 (r26, stitched placement); all 78 shifted through from the TAP on r26's stitched top with r23's routed partition, 34,388 scan flops, 15,152 bits, 0 wrong (the 76 of the design before the fill head copies on the routed r14: 15,560 bits, 0 wrong) | `make scan-part`, `make scan-top`, r28, r26, r14 |
 | Core clock at SS, top routed and extracted (sign-off, r08 partition views) | setup >= 0 | -35.8 ps, 96 of 10,842 endpoints, `m_axi_rdata[150]` into `u_axi_read` | r14 |
 | Hold, top, every mode (sign-off) | >= 0 | shift and capture SS -37.4 ps (into a reset synchronizer's scan input), FF -28.9 ps and func FF -23.7 ps (`pix_ready` into a line buffer SRAM, removed by commit a927f5b) | r14 |
 | Top detailed route and GDS | clean | 0 markers after 9 iterations (sign-off `routing` pass) | r14 |
