@@ -54,9 +54,13 @@ fill head copies (design review D2 and D13) to its stitched placement.
 The top's global route stage now holds the nets on partition and SRAM pins
 through its first slew repair, which had legalized the whole top after
 nearly every buffer (commit 3a5dc08), and its chains put a scan buffer on
-every link over 50 um (commit 7dd4bf4). On r27's views the top's worst
-setup is now the fill head copies' clock gate enables, which follow all
-four partitions' `fill_ready` across the spine (design review D2).
+every link over 50 um (commit 7dd4bf4). r29 rebuilt the top on r27's
+views to the test modes' hold stage (`runs/r29_top_block_nets.rst`, global
+route in 30 min, setup -159.7 ps and hold -20.5 ps there, every test-mode
+hold positive after its stage); its worst setup is the fill head copies'
+clock gate enables, which follow all four partitions' `fill_ready` across
+the spine (design review D2). Its detailed route had not ended at this
+commit.
 
 ## Targets and results
 
