@@ -606,7 +606,9 @@ dict for {key pins} $groups {
       error "cts: no net of $root's tree leads [format %.1f $latch_target] ps by $latch_feed_lead ps"
     }
     set relay [odb::dbInst_create $block [$db findMaster $clock_buffer] "latch_clock_relay_$number"]
-    set relay_net [odb::dbNet_create $block "latch_clock_relay_$number"]
+    # The net is named apart from its buffer: Yosys rejects a netlist in
+    # which a cell and a wire share a name (r29's routed top).
+    set relay_net [odb::dbNet_create $block "latch_clock_relay_${number}_net"]
     $relay_net setSigType CLOCK
     [$relay findITerm Y] connect $relay_net
     [$buffer findITerm A] connect $relay_net
