@@ -36,7 +36,7 @@ r25 eac_part GDS, sign-off  -2.5     -2.5     +8.0      0        29  18,662 die 
 r26 eac_top  chains, ideal  -189.5   -4,352   --        --       --  --          r26_top_fill_copies.rst
 r27 eac_part GDS, sign-off  +0.7     0        +5.9      0        2   18,662 die  r27_part_spread_roots.rst
 r28 eac_part GDS, sign-off  +1.7     0        +8.0      0        0   18,662 die  r28_part_leaf_centres.rst
-r29 eac_top  test hold, GRT -159.7   -437     -20.5     0        --  149,968 die r29_top_block_nets.rst
+r29 eac_top  GDS, sign-off  -203.9   -1,182   -49.8     0        0   149,968 die r29_top_block_nets.rst
 === ======== ============== ======== ======== ========= ======== === =========== ===================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of

@@ -4,7 +4,8 @@ r29: top on r27's partition views, global route without the slow repair
 This run rebuilt the top from synthesis on r27's partition views (the
 design with the fill head copies of design review D2 and the 78 scan
 ports of D13) through the tree, repair, global route, the test modes' hold
-stage and detailed route, at the top's 6 threads, in a worktree of commit
+stage, detailed route and the final stage, at the top's 6 threads, then
+a whole sign-off run, in a worktree of commit
 9d459ce with the global route stage of commit 3a5dc08. Its chains stage
 predates commit 7dd4bf4, so its long scan links have no link buffer; the
 tree's repair buffered them instead.
@@ -105,10 +106,48 @@ Detailed route
 --------------
 
 The detailed route started at 07:15 once the partition's route (r28) had
-ended, since the two do not fit in memory together: 16,668 markers after
-iteration 0 and 2,868 after iteration 1. It had not ended when this
-record was written, so the run has no routed database, sign-off or flat
-timing yet.
+ended, since the two do not fit in memory together, and ended clean after
+its 6th iteration in 72 min (16,668, 2,868, 1,803, 82, 11, 11 and 0
+markers). The final stage and the GDS followed.
+
+Sign-off
+--------
+
+``signoff run signoff/eac_top.toml -j 8`` on the routed top (the worktree
+has no locked limits beside it, so ``lock`` reads N/A there). Its verdict
+had not been written when this record was committed; the checks that had
+ended:
+
+============== ==========================================================
+Check          r29
+============== ==========================================================
+placement,     pass
+grid, macros
+drc            only its pending row fails, since nothing fails under it:
+               the M5.W.3 class of r14 is gone
+lvs            pass
+routing        the router's 0 markers
+slack          setup func SS -203.9 ps, ``u_part3``'s ``fill_ready`` into
+               the drop 3 copy's gate enable, 47 endpoints; hold func FF
+               -17.1 ps (``u_output`` into a line buffer SRAM address),
+               shift SS -49.8 ps (register-side synchronizers' scan link),
+               capture FF -26.0 ps on 400 endpoints (head copy of drop 3
+               into ``u_part3``'s ``fill_data``)
+electrical     5 pins over at every corner, worst ``u_part3``'s
+               ``ray_data[63]`` at 0.478 ns against 80 ps at SS
+parasitics     7 nets without parasitics: the latch clock relays
+rtl, structure error: Yosys rejects the routed netlist, whose 7 latch
+crossings,     clock relay buffers share their names with their nets
+equiv,
+gatesim, ir
+bench,         pass
+coverage,
+mutants
+============== ==========================================================
+
+The relay naming is fixed in commit 1dbe41e (the tree stage alone on the
+stitched top leaves no cell named like a net) and has not been through a
+routed run.
 
 Open
 ----

@@ -59,8 +59,10 @@ views to the test modes' hold stage (`runs/r29_top_block_nets.rst`, global
 route in 30 min, setup -159.7 ps and hold -20.5 ps there, every test-mode
 hold positive after its stage); its worst setup is the fill head copies'
 clock gate enables, which follow all four partitions' `fill_ready` across
-the spine (design review D2). Its detailed route had not ended at this
-commit.
+the spine (design review D2). r29 routed clean (0 markers in 72 min), and
+its sign-off passes drc (the M5.W.3 class of r14 is gone), lvs and routing,
+and reads setup -203.9 ps at SS there; its netlist checks stopped on a relay
+naming fault that commit 1dbe41e fixes.
 
 ## Targets and results
 
