@@ -114,9 +114,9 @@ Sign-off
 --------
 
 ``signoff run signoff/eac_top.toml -j 8`` on the routed top (the worktree
-has no locked limits beside it, so ``lock`` reads N/A there). Its verdict
-had not been written when this record was committed; the checks that had
-ended:
+has no locked limits beside it, so ``lock`` reads N/A there) gives
+**SIGNOFF FAIL** with 15 checks passing (66 min); clocks is open on 4 of
+30 items, and power and levels fail behind the netlist error below:
 
 ============== ==========================================================
 Check          r29
