@@ -246,8 +246,9 @@ that motivated each one.
        the copies by register enable instead was tried and taken back (r29
        record): the enable's buffer tree to 256 multiplexer selects cost as
        much, and after the tree's repair 1,030 head flops missed (TNS
-       -77,032 ps against -343 ps). The routed flat timing run that settles
-       the fill bus is still to come.
+       -77,032 ps against -343 ps). Each copy now loads on its own
+       partition's ready (D14). The routed flat timing run that settles the
+       fill bus is still to come.
    * - D3
      - The spine SRAMs turned R90 give the router no access point on their M4
        pins (DRT-0073), so the top cannot be routed as planned.
@@ -430,3 +431,31 @@ that motivated each one.
        through all 78 chains from the TAP on r26 with r23's routed
        partition: 15,152 bits, none wrong. The test modes' timing on the new
        chains has not been run.
+   * - D14
+     - The fill head copies of D2 were loaded together, so each copy's clock
+       gate enable followed all four partitions' ``fill_ready`` within one
+       cycle. On the routed top (r29, sign-off) func setup at SS missed by
+       203.9 ps from ``u_part3``'s ``fill_ready`` into the gate enable of
+       drop 3's copy, across about 530 um of spine.
+     - serious
+     - Each drop has its own head register, valid and pending flag, and its
+       load depends only on its own partition's ready, the push and its own
+       registers. A shared tail register takes every pushed beat, and the
+       streamer's ready is a register that is high only while no drop is
+       pending, so a push never overwrites a tail beat that a drop still
+       needs. Drops can be one beat apart. The change had a review of its
+       own, apart from its making, which found that every partition takes
+       every beat once and in order under any pattern of the four readies,
+       that a waiting beat stays valid and unchanged, that a reset of one
+       cycle clears every drop, that the drops sustain one beat per cycle,
+       and that a stall of L cycles on a busy drop costs L cycles, as before
+       the change. Left open by the review: ``in_data`` and ``tail_data``
+       both run to every band (512 bits along the spine instead of 256),
+       each band gains 256 multiplexers, and the tail is now clocked on
+       every beat, so the top's congestion and IR on the change need their
+       own runs.
+     - unit bench ``make unit-fill-drops`` (part of ``make unit``): seeds 1
+       to 3 pass, 2000 beats in 2000 cycles with all readies high, stalls of
+       1, 2, 5 and 17 cycles cost exactly that, and five broken copies of the
+       change are each caught. ``make bench-top`` on this RTL: bench 17 of
+       17, coverage 3 of 3, mutants pass.

@@ -720,12 +720,16 @@ line buffers beside them below the pixel pins, and the register port, TAP and
 test clocks at the east end, with the top's own scan pins. Each partition's
 scan pins sit on the south edge below that partition, so that the connections
 into and out of the earlier shift groups stay short. The fill bus leaves a
-two-entry beat buffer whose tail entry and control sit near the staging SRAMs.
-Its head entry is held in four copies, one for each drop, each in a band of
-rows right under its partition's ``fill_data`` pins. A copy drives its
-partition over a few microns, and only its inputs cross the spine, within the
-top's own cycle. Each partition's ray port is driven straight from the
-stepper's register for that partition, since the partition's port budget
+beat buffer with one head register for each drop and a shared tail register.
+Each head, with its own valid and pending flags, sits in a band of rows right
+under its partition's ``fill_data`` pins. A head drives its partition over a
+few microns, and it loads on its own partition's ready alone, so no
+partition's ready crosses the spine into another drop's clock gate. A beat
+that a busy partition cannot take yet waits in the tail, which takes every
+beat, and the streamer's ready (``in_ready``) is a register that is high only
+while no drop waits on the tail. The drops can therefore be one beat apart.
+Each partition's ray port is driven straight from the stepper's register for
+that partition, since the partition's port budget
 leaves the top half a period for that wire. A full register at every drop of
 both buses would cost about 1,800 flops, and the head copies cost 768. The
 four partitions' ``fill_ready`` outputs end at the beat buffer's registers.

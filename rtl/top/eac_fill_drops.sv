@@ -1,10 +1,10 @@
-// Fill beat buffer of the four partition drops. The beats wait in a two-entry
-// skid buffer whose ready towards the fill streamer is a register, so the
-// partitions' readies end here. The head entry is held in four copies, one
-// placed beside each partition's fill pins, so that no register drives the
-// whole spine. The head beat is offered to every partition at once and stays
-// until each has taken it; a partition that has taken it sees valid low until
-// the next beat.
+// Fill beat buffer of the four partition drops. Every beat from the fill
+// streamer goes to each partition's head register, and to a shared tail
+// register for the drops whose partition has not yet taken the beat before.
+// Each drop decides its own load from its partition's ready and its own
+// registered state, so no partition's ready reaches another drop. The
+// streamer's ready is a register that is high only while no drop still waits
+// on the tail, so a push never overwrites a beat that a drop needs.
 module eac_fill_drops (
   input  logic              clk,
   input  logic              rst_n,
@@ -17,47 +17,16 @@ module eac_fill_drops (
   output logic [3:0][255:0] out_data
 );
 
-  logic [1:0]   count;
-  logic [1:0]   count_next;
   logic [255:0] tail_data;
   logic         tail_clk;
-  logic [3:0]   taken;
+  logic [3:0]   pending_next;
 
-  wire       beat_valid = (count != 2'd0);
-  wire [3:0] transfer   = out_valid & out_ready;
-  wire       push       = in_valid && in_ready;
-  wire       pop        = beat_valid && ((taken | transfer) == 4'hf);
+  wire push = in_valid && in_ready;
 
-  assign out_valid = {4{beat_valid}} & ~taken;
-
-  // Occupancy
-  always_comb begin
-    count_next = count;
-    if (push && !pop) begin
-      count_next = count + 2'd1;
-    end else if (pop && !push) begin
-      count_next = count - 2'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      count    <= 2'd0;
-      in_ready <= 1'b0;
-    end else begin
-      count    <= count_next;
-      in_ready <= (count_next != 2'd2);
-    end
-  end
-
-  // Head reloads from the tail when it drains a full buffer, else from the port
-  wire         head_load = (pop && count == 2'd2) || (push && (count == 2'd0 || pop));
-  wire         tail_load = push && (count == 2'd1) && !pop;
-  wire [255:0] head_next = (count == 2'd2) ? tail_data : in_data;
-
+  // Tail
   eac_clock_gate u_tail_gate (
     .clk         (clk),
-    .enable      (tail_load),
+    .enable      (push),
     .test_enable (scan_enable),
     .gated_clk   (tail_clk)
   );
@@ -66,23 +35,28 @@ module eac_fill_drops (
     tail_data <= in_data;
   end
 
-  // Head copies, one for each drop
+  // Drops
   for (genvar k = 0; k < 4; k++) begin : g_drop
     eac_fill_head u_head (
-      .clk         (clk),
-      .scan_enable (scan_enable),
-      .load        (head_load),
-      .next_data   (head_next),
-      .data        (out_data[k])
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_enable  (scan_enable),
+      .push         (push),
+      .in_data      (in_data),
+      .tail_data    (tail_data),
+      .out_valid    (out_valid[k]),
+      .out_ready    (out_ready[k]),
+      .data         (out_data[k]),
+      .pending_next (pending_next[k])
     );
   end
 
-  // Partitions that have taken the head beat
+  // Streamer ready
   always_ff @(posedge clk) begin
-    if (!rst_n || pop) begin
-      taken <= '0;
+    if (!rst_n) begin
+      in_ready <= 1'b0;
     end else begin
-      taken <= taken | transfer;
+      in_ready <= (pending_next == 4'h0);
     end
   end
 
