@@ -37,6 +37,8 @@ r26 eac_top  chains, ideal  -189.5   -4,352   --        --       --  --         
 r27 eac_part GDS, sign-off  +0.7     0        +5.9      0        2   18,662 die  r27_part_spread_roots.rst
 r28 eac_part GDS, sign-off  +1.7     0        +8.0      0        0   18,662 die  r28_part_leaf_centres.rst
 r29 eac_top  GDS, sign-off  -203.9   -1,182   -49.8     0        0   149,968 die r29_top_block_nets.rst
+r30 eac_part ECO, stopped   --       --       --        --       --  18,662 die  r30_part_eco_wires.rst
+r31 eac_top  GRT, stopped   +8.1     0        -13.1     0        --  --          r31_top_drop_loads.rst
 === ======== ============== ======== ======== ========= ======== === =========== ===================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of

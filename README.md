@@ -64,6 +64,20 @@ its sign-off passes drc (the M5.W.3 class of r14 is gone), lvs and routing,
 and reads setup -203.9 ps at SS there; its netlist checks stopped on a relay
 naming fault that commit 1dbe41e fixes.
 
+Each fill drop now loads on its own partition's ready, with a shared tail
+and a registered ready towards the streamer (design review D14, commit
+ed5a8cd, with a unit bench of its own). r31 rebuilt the top with it on
+r28's views (`runs/r31_top_drop_loads.rst`): setup after the tree's repair
+is +8.1 ps at SS on placement estimates (r29: -117.4 ps), with 946 hold
+buffers there (r29: 8,208). Its global route stage stopped in the slew
+repair's legalization on 30 wire buffers of the fill drops, whose data
+now runs 512 bits along the spine. r30 (`runs/r30_part_eco_wires.rst`)
+traced the partition's slew misses to output-word nets that the global
+route takes round bank 2 (190 um for a 30 to 50 um span), with the gather
+crossbar placed among the banks rather than south of them as the plan
+has it. Its ECO with wire edits stopped in the router (DRT-1231 on an
+untouched pin) and is kept off main.
+
 ## Targets and results
 
 | Target | Limit | Result | Source |
