@@ -80,9 +80,16 @@ at 30%), then stopped::
 
 ``pt_out[101]`` stands at (87.2, 77.2) um on ``net6286``, a net that no
 edit touched. Computing the access points again after the placement
-(``pin_access``, third attempt) did not change the stop. The next step is
-to destroy the wires of the nets on pins that the router reports without
-access and route again, then to judge the edits on the extracted result.
+(``pin_access``, third attempt) did not change the stop. A fourth attempt (branch ``eco-wires``, commit after c388e29) destroyed
+the wires of the net on each pin that the router reported without access
+and routed again. It cleared ``net6286``, the router then stopped on
+another untouched pin (``u_reorder/g_entry[12].pixel[5]`` D, ``net5465``),
+and in the round after that its first iteration reached 2,009 markers at
+90%, against 395 in the first round. It was stopped there at the end of
+the working session. The router does not keep the old route as it is when
+a few nets change, so the next attempt should route the new nets with the
+rest held fixed, or the edits should move to the global route stage, before
+detailed routing, where the detours are already visible.
 
 Not run
 -------

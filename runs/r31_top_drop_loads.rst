@@ -62,7 +62,10 @@ its own legalization::
 All 30 are wire buffers that the repair put on long nets of
 ``u_fill_drops``. Both ``in_data`` and ``tail_data`` now run to every drop,
 512 bits along the spine where r29 had 256, and the review of D14 listed
-that cost. Where the buffers were put has not been read yet.
+that cost. A second run of the stage printed the place of every wire buffer when
+the repair stopped: 1,353 of them, none over a partition or an SRAM, so
+the 30 are not buffers put on top of a block. Why those 30 found no site
+has not been found.
 
 Not run
 -------
