@@ -80,7 +80,7 @@ at 30%), then stopped::
 
 ``pt_out[101]`` stands at (87.2, 77.2) um on ``net6286``, a net that no
 edit touched. Computing the access points again after the placement
-(``pin_access``, third attempt) did not change the stop. A fourth attempt (branch ``eco-wires``, commit after c388e29) destroyed
+(``pin_access``, third attempt) did not change the stop. A fourth attempt (branch ``eco-wires``, commit a114cb4) destroyed
 the wires of the net on each pin that the router reported without access
 and routed again. It cleared ``net6286``, the router then stopped on
 another untouched pin (``u_reorder/g_entry[12].pixel[5]`` D, ``net5465``),
