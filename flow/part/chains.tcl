@@ -10,7 +10,7 @@ source flow/checks.tcl
 read_kit_liberty
 read_db $build/3_2_dpl.odb
 read_sdc $sdc_func
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 
 set db    [ord::get_db]
 set block [ord::get_db_block]

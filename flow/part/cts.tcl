@@ -8,7 +8,7 @@ source flow/checks.tcl
 read_repair_corners
 read_db $build/3_3_chains.odb
 read_sdc $sdc_func
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 
 set_kit_rc
 apply_dont_use
@@ -368,7 +368,7 @@ spread_clock_cells $leaves $gates
 # gave 268 of r08's 386 hold endpoints.
 set ::clock_tree_built 1
 read_sdc $sdc_func
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -491,8 +491,7 @@ source flow/part/restitch.tcl
 # once the tree is built.
 set ::clock_tree_built 1
 read_sdc $sdc_func
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
+free_scan_enable
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

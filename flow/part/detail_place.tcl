@@ -9,7 +9,7 @@ read_db $build/3_1_gpl.odb
 read_sdc $sdc_func
 
 # Shift paths are repaired too, as in global placement.
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 
 set_kit_rc
 apply_dont_use

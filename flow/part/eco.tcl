@@ -67,8 +67,7 @@ foreach corner {slow typical fast} {
 }
 set ::clock_tree_built 1
 read_sdc $sdc_func
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
+free_scan_enable
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -10,7 +10,7 @@ read_sdc $sdc_func
 
 # The flow times scan_en as a data input, so that repair sees the shift paths
 # too. Sign-off holds it in each mode by case analysis.
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 
 set_kit_rc
 apply_dont_use

@@ -11,12 +11,9 @@ read_db $build/4_1_cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 
-# scan_en stays free, so the chain links get hold repair in the same pass.
-# Its own setup paths are cut, because scan_en only changes while the test
-# clock is stopped, and at the core period they would only draw buffers onto
-# the enable tree.
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
+# scan_en stays free, so the chain links get hold repair in the same pass
+# and the enable tree meets the scan_en budget.
+free_scan_enable
 set_propagated_clock [all_clocks]
 
 set_kit_rc

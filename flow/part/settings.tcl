@@ -76,6 +76,20 @@ set place_density 0.62
 set pass_buffer_reach 3.0
 set pass_out_buffer   BUFx4_ASAP7_75t_L
 
+# Scan enable
+# The stages that free scan_en time it against the top's budget at this pin.
+# scan_en changes at least 1 ns before tck rises, and the first partition's
+# group clocks about 1.06 ns after tck at SS. The top brings scan_en here
+# 1,000 ps ahead of the partition's mean clock arrival, so the enable tree
+# has that long to reach every SE pin and clock gate.
+set scan_enable_budget 1000
+
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set period [get_property [get_clocks clk] period]
+  set_input_delay {*}[at_mean_arrival clk] -max [expr {$period - $::scan_enable_budget}] [get_ports scan_en]
+}
+
 # Scan chains
 # Every chain lies between scan_in[i] and scan_out[i]. Within its wedge a chain
 # is walked in radius bands of scan_band um.
