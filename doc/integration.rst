@@ -195,7 +195,11 @@ operation. The read master then stops issuing reads, keeps a pending
 ``ARVALID`` until it is accepted and drains the bursts it issued before its
 logic enters reset, and ``STATUS.CORE_RESET`` stays set until it has. The
 frame store interconnect must therefore keep returning data for bursts in
-flight unless it asserts ``m_axi_aresetn`` with ``rst_n``.
+flight unless it asserts ``m_axi_aresetn`` with ``rst_n``. While
+``CORE_RESET`` is set, the core registers behave as in reset, even after
+``rst_n`` has risen, and a write to them (``START`` included) is dropped. As
+at power-up, software must read ``STATUS`` until ``CORE_RESET`` is zero after
+every ``rst_n`` before it writes a core register.
 
 The bench runs that check each of these requirements are listed in the test
 plan (*Testbenches*, section Reset test plan).

@@ -29,7 +29,10 @@ is for is free.
 No port accepts a transfer while the logic behind it is in reset. From the
 first clock edge at which the reset is low, ``ray_ready``, ``fill_ready`` and
 ``pix_valid`` are low, ``reg_ack`` does not rise, and ``m_axi_rready`` is high
-only to drain bursts that were issued before the reset.
+only to drain bursts that were issued before the reset. A transfer can still
+complete at that first edge, because the ready or valid that the port shows
+there was registered before the reset. The side in reset then forgets the
+word: a receiver discards it, and a sender does not offer it again.
 
 
 eac_top
@@ -138,12 +141,24 @@ Port              Dir   Width Meaning
 A request is taken at a rising edge of ``reg_clk`` with ``reg_req`` high and
 the port idle. ``reg_we``, ``reg_addr`` and ``reg_wdata`` are held from the
 request to the acknowledge, and ``reg_req`` is low in the cycle after
-``reg_ack`` unless a new request starts. A register of the register file
-(``ID``, ``DESC_BASE``, ``DESC_COUNT``) acknowledges two cycles after the
-edge that takes the request. A core register is reached over a four-phase
-handshake to ``clk`` and back and acknowledges after about 12 ``reg_clk``
-cycles. While the core is in reset a core register acknowledges as fast as
-the register file, with read data zero, and a write to it is dropped.
+``reg_ack`` unless a new request starts. For a register of the register file
+(``ID``, ``DESC_BASE``, ``DESC_COUNT``) or an unlisted address, ``reg_ack``
+rises at the first edge after the edge that takes the request.
+
+A core register is reached over a four-phase handshake to ``clk`` and back.
+The request crosses a two-flop synchronizer into ``clk`` and is served at the
+third ``clk`` edge after the edge that takes it. The acknowledge crosses a
+two-flop synchronizer back, and ``reg_ack`` rises at the third ``reg_clk``
+edge after that. With ``Tclk`` and ``Treg`` the two periods, ``reg_ack``
+therefore rises at most ``ceil(3 Tclk / Treg) + 2`` ``reg_clk`` cycles after
+the edge that takes the request. A request taken before the previous core
+access's handshake has returned to idle first waits for that return, which
+is the same two crossings with the request low and adds at most
+``ceil(3 Tclk / Treg)`` cycles. At the nominal clocks, where three ``clk``
+cycles (2.83 ns) fit in one ``reg_clk`` cycle, ``reg_ack`` comes 3 ``reg_clk``
+cycles after the request is taken, or 4 right behind another core access.
+While ``STATUS.CORE_RESET`` reads one, a core register acknowledges like the
+register file, with read data zero, and a write to it is dropped.
 
 
 eac_part
@@ -207,7 +222,9 @@ Bit STATUS field     Meaning
 0   ``BUSY``         a descriptor list is in progress, from ``START`` until the
                      last block's last beat is sent
 1   ``DESC_ERROR``   a descriptor was rejected; sticky
-2   ``AXI_ERROR``    an error response or an unknown ID was seen; sticky
+2   ``AXI_ERROR``    an error response or an unknown ID was seen; sticky.
+                     Beats drained after a core reset never set it, even
+                     after ``rst_n`` has risen.
 3   ``CORE_RESET``   the core, or its read master, is in reset
 4   ``MERGE_ERROR``  the partitions returned different tags; sticky
 === ================ ===========================================================
@@ -215,7 +232,14 @@ Bit STATUS field     Meaning
 ``CORE_RESET`` is read in the register domain through a synchronizer, so it is
 valid while the core is in reset, and the other bits read zero then. It stays
 set until the read master has drained the bursts it issued and the core has
-left reset.
+left reset. Until then the core registers behave as in reset, even after
+``rst_n`` has risen, and a write to them, ``START`` included, is dropped.
+Software therefore waits for ``CORE_RESET`` to clear after every ``rst_n``,
+not only at power-up.
+
+``DESC_DONE`` counts a rejected descriptor when it is rejected, and an
+accepted one when the last fill beat of its tile is read from the staging
+SRAMs.
 
 Writing ``START`` with ``DESC_COUNT`` above zero while ``BUSY`` is zero copies
 ``DESC_BASE`` and ``DESC_COUNT`` into the core, clears the counters and the
@@ -274,8 +298,9 @@ Register port
      - Ignored, and acknowledged.
      - ``shapes``, *unit* ``eac_regs_tb``
    * - Access to a core register while the core is in reset
-     - Acknowledged two cycles after the request, read data zero, a write
-       dropped. ``STATUS`` reads ``CORE_RESET`` alone.
+     - ``reg_ack`` rises at the first edge after the edge that takes the
+       request, read data zero, a write dropped. ``STATUS`` reads
+       ``CORE_RESET`` alone.
      - ``core_reset``, *unit* ``eac_regs_tb``
    * - ``rst_n`` during a core register access
      - The access completes. A read returns the value taken before the
@@ -283,8 +308,10 @@ Register port
        once and not after the reset. No acknowledge comes late.
      - ``resets`` (rst_n alone), *unit* ``eac_regs_tb`` (each ``clk`` cycle)
    * - ``reg_rst_n`` during an access
-     - The access is abandoned and never acknowledged. An access in the first
-       cycle after the reset is served normally.
+     - The access is abandoned and never acknowledged. A request held from
+       the first cycle after the reset is taken at the third ``reg_clk``
+       edge after ``reg_rst_n`` rises, when the register side has left reset
+       through its two-flop synchronizer, and is then served normally.
      - ``reg_reset`` (each ``reg_clk`` cycle of a read), *unit*
        ``eac_regs_tb`` (reads and writes)
    * - ``rst_n`` and ``reg_rst_n`` together during a core register access
@@ -311,7 +338,8 @@ Frame store, tile path and pixel port
    * - An AXI beat to write and a fill beat to read in the same cycle, on the
        staging pair
      - The pair does one of them a cycle. The order is free and both
-       complete, and a tile costs 257 of the 272 cycles of a 32x32 block.
+       complete, and a tile costs 257 or 258 of the 272 cycles of a 32x32
+       block, depending on where the next descriptor's beats arrive.
      - ``workload`` (64.000 pixels per 17 clocks) and pixel values in
        all runs
    * - Fetch of the next tile while the fill of the previous one reads the
@@ -336,8 +364,9 @@ Frame store, tile path and pixel port
      - Not allowed. It is asserted only together with ``rst_n``.
      - not applicable
    * - ``rst_n`` with a beat held at the pixel port
-     - ``pix_valid`` is low from the first edge in reset, and the beat is
-       never sent.
+     - ``pix_valid`` is low from the first edge in reset. The beat is taken
+       at that edge if ``pix_ready`` is high there, and is never sent after
+       it.
      - ``resets`` (a beat held 3 cycles)
 
 Partition
@@ -382,7 +411,9 @@ Partition
        header.
      - ``reset``, ``reset +sweep`` (each of the first 258 fill beats)
    * - An access in the first cycle after ``rst_n`` rises
-     - A ray or fill beat offered in that cycle is taken normally.
+     - ``ray_ready`` and ``fill_ready`` rise at the first ``clk`` edge at
+       which ``rst_n`` is high, and a ray or fill beat offered from then on
+       is taken at the next edge.
      - ``reset``
 
 Test access
@@ -409,5 +440,8 @@ Test access
      - ``tap``
    * - Register access in capture mode
      - The register file runs on the capture tap of ``tck``. ``reg_rst_n``
-       and ``rst_n`` act at once, past their synchronizers.
+       and ``rst_n`` bypass their synchronizers and drive their domains'
+       synchronous resets directly, and each acts at the next capture edge.
+       ``rst_n`` acts in the partitions two capture edges later, through
+       their reset pipelines.
      - ``tap``

@@ -62,11 +62,14 @@ A 32x32 block gives each partition 256 rays, which take 272 cycles at the
 seam limit. In that time the top must fetch the next tile (128 AXI beats into
 the staging SRAMs) and fill it into the partitions' back buffers (one header
 beat and 128 data beats). The staging pair takes one AXI beat or gives one fill
-beat per cycle, so a tile costs 257 of the 272 cycles (94%). A view made of
+beat per cycle, so a tile costs 257 of the 272 cycles (94%) when its beats
+arrive ahead of the next descriptor's two beats. When the frame store returns
+those two beats among the tile's beats, a tile costs 258. A view made of
 blocks smaller than 32x32 is fill-bound: a block of ``P`` pixels needs
-``max(17 P / 64, 257)`` cycles, so a block of fewer than 968 pixels does not
-reach 64 pixels per 17 clocks. The throughput figures below are for 32x32
-blocks.
+``max(17 P / 64, 257)`` cycles, or ``max(17 P / 64, 258)`` in the second
+order, so every block of fewer than 992 pixels (every shape but 32x31 and
+32x32) falls short of 64 pixels per 17 clocks. The throughput figures below
+are for 32x32 blocks.
 
 
 Ray word
@@ -472,8 +475,10 @@ Descriptors
 ~~~~~~~~~~~
 
 Software writes ``DESC_COUNT`` descriptors of 64 bytes from ``DESC_BASE`` and
-writes ``CTRL.START``. Descriptor ``n`` is read from ``DESC_BASE + 64 n`` as one
-burst of two beats (ARID 0, ARLEN 1, ARSIZE 5, INCR).
+writes ``CTRL.START``. Descriptor ``n`` is read from
+``(DESC_BASE + 64 n) mod 2^32`` as one burst of two beats (ARID 0, ARLEN 1,
+ARSIZE 5, INCR). A list that runs past the top of the address space wraps to
+address zero.
 
 =========== ============ ===================================================
 Bits        Field        Meaning
@@ -509,7 +514,8 @@ The direction of pixel (x, y) is ``d = d0 + x du + y dv`` in 24-bit arithmetic
 that wraps, and the ray's components are ``d >> 7`` (17 bits). Partition ``k``
 receives, row by row, the pixels with ``(x + r(y)) mod 4 = k`` in increasing
 ``x``. The ray's tag is ``{seq, word}`` with ``word = y (W / 4) + (x >> 2)``
-(8 bits) and ``seq`` the number of accepted blocks since ``START``, modulo 4.
+(8 bits) and ``seq`` the number of blocks accepted since ``START`` before this
+one, modulo 4.
 The stepper sends up to one ray per partition per clock.
 
 Output
@@ -652,9 +658,9 @@ handshakes. The core goes on with the descriptor list it holds.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``ray_ready``, ``fill_ready`` and ``pix_valid`` are low, ``reg_ack`` does not
-rise, and the read master's ``RREADY`` is high only for the drain. While the
-core is in reset, a register access to a core register completes with read
-data zero and a write is ignored.
+rise, and the read master's ``RREADY`` is high only for the drain. While
+``STATUS.CORE_RESET`` reads one, a register access to a core register
+completes with read data zero and a write is ignored.
 
 At power-up the flops hold random values, and scan shift leaves random values
 too. Power-up and the exit from test mode therefore require ``rst_n``,
