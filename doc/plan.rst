@@ -358,26 +358,26 @@ stage moves on every cycle, and a slot that is not issued is a bubble. The
 window check at the slot arbiter is what keeps the reorder buffer from
 overflowing.
 
-========================================================== ================= ======
-Stage                                                      Unit              Cycles
-========================================================== ================= ======
-Ray input register and ray FIFO                            `eac_part`        1
+========================================================== ================== ======
+Stage                                                      Unit               Cycles
+========================================================== ================== ======
+Ray input register and ray FIFO                            `eac_part`         1
 Slot arbiter (re-entry first)                              `eac_slot_arbiter` 1
-Major axis, face, normalise                                `eac_face_select` 2
-Reciprocal (seed table, Newton step)                       `eac_face_select` 4
-Products ``a16``, ``b16``                                  `eac_face_select` 2
-Warp for u and v                                           `eac_warp`        6
-Texel coordinates, seam test, window lookup, bank address  `eac_texel_addr`  2
-Bank read and output register                              `eac_tile_bank`   2
-Gather crossbar, merge with parked taps                    `eac_gather`      1
-Filter                                                     `eac_bilinear`    3
-Reorder write and in-order retire                          `eac_reorder`     2
-Pixel output register                                      `eac_part`        1
-Spare                                                                        1
-Total                                                                        28
-========================================================== ================= ======
+Major axis, face, normalise                                `eac_face_select`  2
+Reciprocal (seed table, Newton step)                       `eac_face_select`  4
+Products ``a16``, ``b16``                                  `eac_face_select`  2
+Warp for u and v                                           `eac_warp`         6
+Texel coordinates, seam test, window lookup, bank address  `eac_texel_addr`   2
+Bank read and output register                              `eac_tile_bank`    2
+Gather crossbar, merge with parked taps                    `eac_gather`       1
+Filter                                                     `eac_bilinear`     3
+Reorder write and in-order retire                          `eac_reorder`      2
+Pixel output register                                      `eac_part`         1
+Spare                                                                         1
+Total                                                                         28
+========================================================== ================== ======
 
-Latency is counted from the cycle in which ``ray_valid`` and ``ray_ready`` are
+Latency is counted from the cycle in which ``ray_valid`` and ``ray_ready`` ar e
 both high to the first cycle in which ``pix_valid`` is high with that pixel.
 Without contention it is 27 cycles for a normal pixel. A seam pixel adds the
 loop from the address stage back through `eac_seam` (1), the arbiter (1), face
@@ -558,13 +558,13 @@ descriptor order.
 Clocks
 ------
 
-========= ========= ======== ===================================================
-Clock     Port      Period   Domain
-========= ========= ======== ===================================================
-Core      ``clk``   943 ps   datapath of both levels
-Register  ``reg_clk`` 4 ns   register port and register file
-Test      ``tck``   5 ns     TAP always; every scan flop in shift and capture
-========= ========= ======== ===================================================
+========= =========== ======== ===================================================
+Clock     Port        Period   Domain
+========= =========== ======== ===================================================
+Core      ``clk``     943 ps   datapath of both levels
+Register  ``reg_clk`` 4 ns     register port and register file
+Test      ``tck``     5 ns     TAP always; every scan flop in shift and capture
+========= =========== ======== ===================================================
 
 The three clocks are asynchronous to one another. Control passes between
 ``reg_clk`` and ``clk`` by four-phase request and acknowledge handshakes,
@@ -577,13 +577,13 @@ Modes and test
 
 The TAP instruction ``SCAN`` drives ``test_mode``. The modes are:
 
-========== ============ ============= ==========================================
-Mode       ``test_mode`` ``scan_en``  Clocks of the scan flops
-========== ============ ============= ==========================================
-``func``   0            0             ``clk`` and ``reg_clk``
-``capture``1            0             one tap of the ``tck`` delay line (2 ns)
-``shift``  1            1             each shift group's own tap
-========== ============ ============= ==========================================
+=========== ============= =========== ==========================================
+Mode        ``test_mode`` ``scan_en`` Clocks of the scan flops
+=========== ============= =========== ==========================================
+``func``    0             0           ``clk`` and ``reg_clk``
+``capture`` 1             0           one tap of the ``tck`` delay line (2 ns)
+``shift``   1             1           each shift group's own tap
+=========== ============= =========== ==========================================
 
 The five shift groups are ``u_part0`` (tap 0 ns), ``u_part1`` (1 ns), the top
 with its own chains (2 ns), ``u_part2`` (3 ns) and ``u_part3`` (4 ns), at the
