@@ -225,8 +225,11 @@ module eac_ray_stepper (
 
     // One adder, with operands chosen from registers alone: the next block's
     // origin after the last ray, the row base at a row start, else the
-    // direction and 4 du.
-    wire          block_start    = !own_next && ((state[k] == IDLE) || last);
+    // direction and 4 du. In WAIT the flag last belongs to the coming ray,
+    // which starts the block's last row when the block is four pixels wide,
+    // so it picks the next block only while the last ray is out.
+    wire          block_start    = !own_next &&
+                                   ((state[k] == IDLE) || ((state[k] == EMIT) && last));
     wire          row_start      = (state[k] == WAIT) || row_end;
     wire vector_t augend         = block_start ? next_origin  :
                                    row_start   ? row_base     : direction;
