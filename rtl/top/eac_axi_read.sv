@@ -2,9 +2,9 @@
 // the AR register, and R beats pass a two-entry skid, so that the staging pair
 // can hold a tile beat while it reads a fill beat. A core reset first drains
 // the interface: no new address, a pending ARVALID held until it is accepted,
-// and read data taken and dropped until every issued burst has returned
-// RLAST. Only then does the master enter reset. The interconnect reset clears
-// it at once.
+// and RREADY high only until every issued burst has returned RLAST. Only once
+// the skid has emptied too does the master enter reset. The interconnect reset
+// clears it at once.
 module eac_axi_read (
   input  logic         clk,
   input  logic         core_rst_n,
@@ -50,7 +50,9 @@ module eac_axi_read (
 
   state_t       state;
   state_t       state_next;
+  logic         arvalid_next;
   logic [1:0]   outstanding;
+  logic [1:0]   outstanding_next;
   logic [1:0]   r_count;
   logic [1:0]   r_count_next;
   logic [262:0] r_head;
@@ -63,10 +65,11 @@ module eac_axi_read (
 
   // A drain drops every beat, and a beat of an unknown ID is dropped at once
   wire known_id         = (r_id == ID_DESCRIPTOR) || (r_id == ID_TILE);
+  wire port_known_id    = (m_axi_rid == ID_DESCRIPTOR) || (m_axi_rid == ID_TILE);
   wire r_push           = m_axi_rvalid && m_axi_rready;
   wire r_pop            = r_valid && (beat_ready || !known_id || state != RUN);
   wire address_accepted = m_axi_arvalid && m_axi_arready;
-  wire burst_returned   = r_pop && r_last && known_id && (outstanding != 2'd0);
+  wire burst_returned   = r_push && m_axi_rlast && port_known_id && (outstanding != 2'd0);
 
   // Reset sequence
   always_comb begin
@@ -99,13 +102,20 @@ module eac_axi_read (
   end
 
   // Address channel
+  always_comb begin
+    arvalid_next = m_axi_arvalid;
+    if (address_accepted) begin
+      arvalid_next = 1'b0;
+    end else if (request_valid && request_ready) begin
+      arvalid_next = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!axi_rst_n || state == HALT) begin
       m_axi_arvalid <= 1'b0;
-    end else if (address_accepted) begin
-      m_axi_arvalid <= 1'b0;
-    end else if (request_valid && request_ready) begin
-      m_axi_arvalid <= 1'b1;
+    end else begin
+      m_axi_arvalid <= arvalid_next;
     end
   end
 
@@ -131,14 +141,21 @@ module eac_axi_read (
   // core's logic.
   assign request_ready = (state == RUN) && core_rst_n && !m_axi_arvalid;
 
-  // Bursts in flight
+  // Bursts whose RLAST has not yet been taken at the port
+  always_comb begin
+    outstanding_next = outstanding;
+    if (address_accepted && !burst_returned) begin
+      outstanding_next = outstanding + 2'd1;
+    end else if (burst_returned && !address_accepted) begin
+      outstanding_next = outstanding - 2'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!axi_rst_n || state == HALT) begin
       outstanding <= 2'd0;
-    end else if (address_accepted && !burst_returned) begin
-      outstanding <= outstanding + 2'd1;
-    end else if (burst_returned && !address_accepted) begin
-      outstanding <= outstanding - 2'd1;
+    end else begin
+      outstanding <= outstanding_next;
     end
   end
 
@@ -152,13 +169,18 @@ module eac_axi_read (
     end
   end
 
+  // In a drain, RREADY stays high only while an issued burst, or a pending
+  // ARVALID, still has its RLAST to come
+  wire drain_pending = (outstanding_next != 2'd0) || arvalid_next;
+
   always_ff @(posedge clk) begin
     if (!axi_rst_n || state == HALT) begin
       r_count      <= 2'd0;
       m_axi_rready <= 1'b0;
     end else begin
       r_count      <= r_count_next;
-      m_axi_rready <= (state_next != HALT) && (r_count_next != 2'd2);
+      m_axi_rready <= (r_count_next != 2'd2) &&
+                      ((state_next == RUN) || ((state_next == DRAIN) && drain_pending));
     end
   end
 
