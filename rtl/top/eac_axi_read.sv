@@ -119,11 +119,16 @@ module eac_axi_read (
     end
   end
 
+  // The payload loads from any valid request while ARVALID is low, without
+  // request_ready. The core reset is asserted asynchronously and is part of
+  // request_ready, so it could otherwise reach some payload flops in the cycle
+  // that raises ARVALID and miss others.
+  //
   // The address's low six bits and the ID's top three are constant, so they
   // are wired rather than registered. Registers without reset loaded only
   // with zero would differ from the netlist's constants before the first load.
   always_ff @(posedge clk) begin
-    if (request_valid && request_ready) begin
+    if (request_valid && !m_axi_arvalid) begin
       m_axi_araddr[31:6] <= request_address[31:6];
       m_axi_arlen        <= request_tile ? 8'd127 : 8'd1;
       m_axi_arid[0]      <= request_tile;

@@ -114,6 +114,10 @@ module eac_regs (
   end
 
   // Port sequencing
+  // reg_rst_n is asserted asynchronously, so it stays out of these terms and
+  // acts only as the reset of the flops they feed. A term that contained it
+  // could reach a request or acknowledge flop and miss the payload beside it
+  // at the edge where the reset falls.
   port_state_t port_state;
   logic        take;
   logic        launch;
@@ -123,12 +127,11 @@ module eac_regs (
   // reg_ack is high in the last cycle of the request it completes
   assign take = reg_req && !reg_ack && port_state == PORT_IDLE;
 
-  assign launch = reg_rst_n && !core_reset_seen && !acknowledge_seen
+  assign launch = !core_reset_seen && !acknowledge_seen
                && ((take && core_word) || port_state == PORT_LAUNCH);
 
-  assign finish_local  = reg_rst_n && port_state == PORT_LOCAL;
-  assign finish_remote = reg_rst_n && port_state == PORT_WAIT
-                      && (acknowledge_seen || core_reset_seen);
+  assign finish_local  = port_state == PORT_LOCAL;
+  assign finish_remote = port_state == PORT_WAIT && (acknowledge_seen || core_reset_seen);
 
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
@@ -217,6 +220,7 @@ module eac_regs (
   // reset, where STATUS shows CORE_RESET alone.
   logic [31:0] local_data;
   logic [31:0] remote_data;
+  logic [31:0] read_data;
 
   always_comb begin
     unique case (word)
@@ -238,24 +242,30 @@ module eac_regs (
     end
   end
 
+  // The data register has no reset, and reg_ack masks it at the port, so an
+  // acknowledge taken at the edge where the reset falls has its whole data.
   always_ff @(posedge reg_clk) begin
     if (finish_local) begin
-      reg_rdata <= local_data;
+      read_data <= local_data;
     end else if (finish_remote) begin
-      reg_rdata <= remote_data;
+      read_data <= remote_data;
     end else begin
-      reg_rdata <= '0;
+      read_data <= '0;
     end
   end
 
-  // Command holding register. It has no reset and is loaded only while the
-  // core side is idle, so it stays stable for the core whatever the register
-  // side does, a reset included.
+  assign reg_rdata = reg_ack ? read_data : '0;
+
+  // Command holding register. It has no reset and loads wherever a launch
+  // could start with request low, in reset as well. After a launch the next
+  // load is then at least two reg_clk cycles (8 ns) away, and the core takes
+  // the command at most four clk cycles after request reaches its
+  // synchronizer.
   logic command_clk;
 
   eac_clock_gate u_command_gate (
     .clk         (reg_clk),
-    .enable      (launch),
+    .enable      (launch && !request),
     .test_enable (scan_en),
     .gated_clk   (command_clk)
   );
