@@ -14,7 +14,10 @@ module eac_axi_read (
   input  logic         request_valid,
   output logic         request_ready,
   input  logic         request_tile,
+  // Bits 5:0 are zero on a 64-byte line and are not registered
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [31:0]  request_address,
+  // verilator lint_on UNUSEDSIGNAL
 
   output logic         beat_valid,
   input  logic         beat_ready,

@@ -1,5 +1,5 @@
-# Unit benches and lint of the register port, TAP, test clocks, fill drops and
-# ray stepper, run from the project root:
+# Unit benches and lint of the register port, TAP, test clocks, fill drops, ray
+# stepper and AXI read master, run from the project root:
 #   make -f tb/unit/control.mk unit-control
 #
 # These units instantiate kit cells. Verilator reads the platform's own cell
@@ -32,8 +32,9 @@ control_clocks_rtl := rtl/common/eac_clock_mux.sv rtl/common/eac_delay_line.sv \
                       rtl/common/eac_lockup_latch.sv rtl/top/eac_test_clocks.sv
 control_fill_rtl   := rtl/top/eac_fill_head.sv rtl/top/eac_fill_drops.sv
 control_step_rtl   := rtl/top/eac_ray_stepper.sv
+control_axi_rtl    := rtl/top/eac_axi_read.sv
 control_rtl        := $(control_regs_rtl) $(control_tap_rtl) $(control_clocks_rtl) $(control_fill_rtl) \
-                      $(control_step_rtl)
+                      $(control_step_rtl) $(control_axi_rtl)
 control_models     := -v $(control_seq_model) -v $(control_simple_model) -v $(control_invbuf_model)
 control_bench_pkg  := tb/unit/eac_unit_pkg.sv
 
@@ -46,13 +47,13 @@ control_run = $(1) > $(2) 2>&1; status=$$?; cat $(2); \
   test $$status -eq 0 && grep -Eq '^[a-z_-]+: [0-9]+ passed, 0 failed$$' $(2)
 
 CONTROL_UNITS := eac_regs eac_tap eac_test_clocks eac_lockup_latch eac_clock_mux eac_delay_line eac_fill_drops \
-                 eac_ray_stepper
+                 eac_ray_stepper eac_axi_read
 
 .PHONY: unit-control lint-control unit-eac_regs unit-eac_tap unit-eac_test_clocks delay-line-check unit-fill-drops \
-        unit-ray-stepper $(addprefix lint-,$(CONTROL_UNITS))
+        unit-ray-stepper unit-axi-read $(addprefix lint-,$(CONTROL_UNITS))
 
 unit-control: lint-control unit-eac_regs unit-eac_tap unit-eac_test_clocks delay-line-check unit-fill-drops \
-              unit-ray-stepper
+              unit-ray-stepper unit-axi-read
 
 lint-control: $(addprefix lint-,$(CONTROL_UNITS))
 
@@ -101,6 +102,14 @@ $(CONTROL_BUILD)/eac_ray_stepper_tb/bench: tb/unit/eac_ray_stepper_tb.sv $(contr
 	  $(control_bench_pkg) tb/unit/eac_ray_stepper_tb.sv rtl/common/eac_clock_gate.sv $(control_step_rtl) \
 	  -v $(control_seq_model)
 
+$(CONTROL_BUILD)/eac_axi_read_tb/bench: tb/unit/eac_axi_read_tb.sv $(control_bench_pkg) \
+                                        rtl/common/eac_clock_gate.sv $(control_axi_rtl) tb/unit/control.vlt
+	mkdir -p $(@D)
+	$(control_verilator) --binary --timing -Wno-fatal --x-assign unique --x-initial unique \
+	  -j $(CONTROL_THREADS) --top-module eac_axi_read_tb -Mdir $(@D) -o bench \
+	  $(control_bench_pkg) tb/unit/eac_axi_read_tb.sv rtl/common/eac_clock_gate.sv $(control_axi_rtl) \
+	  -v $(control_seq_model)
+
 # Runs from random flop values, at each seed; the register bench also with a
 # core clock ten times slower
 unit-eac_regs: $(CONTROL_BUILD)/eac_regs_tb/bench
@@ -131,6 +140,12 @@ unit-ray-stepper: $(CONTROL_BUILD)/eac_ray_stepper_tb/bench
 	@for seed in $(CONTROL_SEEDS); do \
 	  echo "eac_ray_stepper_tb seed $$seed"; \
 	  $(call control_run,$< +verilator+rand+reset+2 +verilator+seed+$$seed,$(CONTROL_BUILD)/eac_ray_stepper_tb/run.log) || exit 1; \
+	done
+
+unit-axi-read: $(CONTROL_BUILD)/eac_axi_read_tb/bench
+	@for seed in $(CONTROL_SEEDS); do \
+	  echo "eac_axi_read_tb seed $$seed"; \
+	  $(call control_run,$< +verilator+rand+reset+2 +verilator+seed+$$seed,$(CONTROL_BUILD)/eac_axi_read_tb/run.log) || exit 1; \
 	done
 
 # Delay line at SS: the test clocks mapped to kit cells, then timed with
