@@ -255,6 +255,32 @@ def window():
     return case
 
 
+def narrow():
+    """Blocks four pixels wide, one of each height from 1 to 32, in random order.
+
+    Each partition then owns one pixel of every row, so its last ray is the
+    only one of the last row. Every block has its own view across a cube
+    edge and a tile that holds all of its taps, and no pixel of its last row
+    equals a pixel of its first.
+    """
+    rng = random.Random(23)
+    case = TopCase("narrow", 0x1E0000, 0x140000)
+    heights = list(range(1, 33))
+    rng.shuffle(heights)
+    for height in heights:
+        L = rng.choice((9, 10, 11))
+        view = turned_view(rng.randrange(6), rng.randrange(4), L, rng.uniform(-0.8, 0.8),
+                           rng.uniform(-math.pi, math.pi), rng.uniform(0.4, 0.8), 4, height)
+        orientation = [rng.choice(ORIENTATIONS) for _ in range(3)]
+        case.add(view.block(0, 0, 4, height, L - 9), orientation, rng)
+    for block in run_list(case.descriptors, case.tiles).blocks:
+        last = block.descriptor.height - 1
+        first_row = {block.pixels[(x, 0)] for x in range(4)}
+        if last > 0 and any(block.pixels[(x, last)] in first_row for x in range(4)):
+            raise ValueError(f"a 4x{last + 1} block repeats a pixel of its first row in its last")
+    return case
+
+
 CASES = {
     "workload": workload,
     "seams": seams,
@@ -262,6 +288,7 @@ CASES = {
     "straddle": straddle,
     "random": random_case,
     "window": window,
+    "narrow": narrow,
 }
 
 

@@ -13,7 +13,7 @@ module eac_top_tb;
   localparam int  MAX_BEATS        = 4096;
   localparam int  MAX_DESCRIPTORS  = 256;
   localparam int  CONFIG_LINES     = 11;
-  localparam int  CASE_COUNT       = 6;
+  localparam int  CASE_COUNT       = 7;
   localparam int  BURST_SLOTS      = 8;
   localparam int  PT_WIDTH         = 288;
   localparam int  MAX_ERRORS       = 8;
@@ -267,7 +267,7 @@ module eac_top_tb;
   logic [131:0] case_beat_words [MAX_BEATS];
   logic [31:0]  case_config    [CONFIG_LINES];
   string        case_names     [CASE_COUNT] = '{"workload", "seams", "shapes", "straddle", "random",
-                                                                "window"};
+                                                                "window", "narrow"};
 
   // The list in progress
   string        list_name;
@@ -1579,6 +1579,18 @@ module eac_top_tb;
     reg_file_expect(REG_ID, ID_VALUE, "ID");
   endtask
 
+  // Blocks four pixels wide at full rate with pix_ready high: the list, then
+  // each block alone as a list of one, so that no block follows it
+  task automatic narrow_blocks();
+    int blocks;
+    traffic_fast();
+    run_list("narrow");
+    blocks = list_count;
+    for (int number = 0; number < blocks; number++) begin
+      run_slice("narrow", number, 1);
+    end
+  endtask
+
   // Seed 2 gives long frame store latency and pix_ready low for stretches of
   // some hundred cycles, longer than a block, which fills both line buffers
   // and the partitions' reorder windows; seed 3 slow read data with frequent
@@ -1601,7 +1613,8 @@ module eac_top_tb;
       // The register map, then the list, then again by CLEAR and START in
       // one write, which must clear DESC_ERROR first. Then lists cut from
       // the case: one rejected descriptor alone, a list that ends with a
-      // rejected one and one that starts with a rejected one.
+      // rejected one and one that starts with a rejected one. Last the
+      // narrow list, with this traffic and then at full rate.
       "shapes": begin
         check_register_map();
         run_list(name);
@@ -1612,6 +1625,9 @@ module eac_top_tb;
         run_slice(name, 2, 1);
         run_slice(name, 0, 9);
         run_slice(name, 4, 4);
+        reg_write(REG_CTRL, CTRL_CLEAR);
+        run_list("narrow");
+        narrow_blocks();
       end
 
       // Error responses of each kind and a beat of an unknown ID, each of
@@ -2132,6 +2148,7 @@ module eac_top_tb;
       "resets": cycle_limit = 60000;
       "tap": cycle_limit = 30000;
       "reg_reset": cycle_limit = 25000;
+      "shapes": cycle_limit = 60000;
       default: cycle_limit = 20000;
     endcase
     fork
