@@ -511,7 +511,10 @@ module eac_top_tb;
   int          reordered_bursts = 0;
   int          interleaved_beats = 0;
   int          drain_stall      = 0;
-  int          idle_ready       = 0;
+  int          ready_rule_edges = 0;
+  int          ready_high_edges = 0;
+  longint      drain_end_cycle  = -1;
+  longint      reset_first_cycle = -1;
   bit          drain_window     = 1'b0;
   bit          reset_ar_allowed = 1'b0;
   logic [31:0] reset_ar_addr;
@@ -643,6 +646,26 @@ module eac_top_tb;
   always @(posedge clk) begin
     int slot;
     bit r_taken;
+    bit drain_owed;
+
+    // RREADY in core reset. Edge 0 is the first rising edge with rst_n low.
+    // The value sampled here was set at the edge before, so it may be high
+    // only if that edge left a burst without its RLAST or an address waiting
+    // for ARREADY.
+    if (!rst_n && !core_reset_prev) begin
+      reset_first_cycle = cycle;
+    end
+    drain_owed = bursts_open > 0 || m_axi_arvalid === 1'b1;
+    if (core_reset_prev && !drain_owed) begin
+      ready_rule_edges++;
+      if (m_axi_rready !== 1'b0) begin
+        ready_high_edges++;
+        if (monitors_on) begin
+          fail($sformatf("RREADY %b after edge %0d of core reset with no burst left to drain, last RLAST at edge %0d",
+                         m_axi_rready, cycle - reset_first_cycle - 1, drain_end_cycle - reset_first_cycle));
+        end
+      end
+    end
 
     if (!m_axi_aresetn) begin
       // The interconnect forgets every burst
@@ -704,6 +727,7 @@ module eac_top_tb;
         if (slot_beat[slot] == slot_len[slot]) begin
           slot_used[slot] = 1'b0;
           bursts_open--;
+          drain_end_cycle = cycle;
           if (slot_id[slot] <= 4'd1) begin
             open_by_id[slot_id[slot][0]]--;
           end
@@ -724,17 +748,6 @@ module eac_top_tb;
           fail($sformatf("read data not drained during core reset: RREADY low for %0d cycles",
                          drain_stall));
         end
-      end
-
-      // In core reset RREADY is high only for the drain, with a cycle or two
-      // of slack after the last RLAST
-      if (core_reset_prev && !rst_n && !drain_window && m_axi_rready === 1'b1) begin
-        idle_ready++;
-        if (monitors_on && idle_ready > DRAIN_STALL_LIMIT) begin
-          fail("RREADY high in core reset with no burst left to drain");
-        end
-      end else begin
-        idle_ready = 0;
       end
 
       // Next beat, held until it is taken
@@ -1579,6 +1592,54 @@ module eac_top_tb;
     reg_file_expect(REG_ID, ID_VALUE, "ID");
   endtask
 
+  // rst_n alone with no burst in flight and no address waiting, after a list
+  task automatic core_reset_idle();
+    traffic_fast();
+    repeat (40) @(negedge clk);
+    if (bursts_open != 0 || m_axi_arvalid !== 1'b0) begin
+      stop_fail($sformatf("read channel not idle after the list: %0d bursts, ARVALID %b", bursts_open,
+                          m_axi_arvalid));
+    end
+    $display("core_reset_idle: RREADY %b before the reset", m_axi_rready);
+    ready_rule_edges = 0;
+    ready_high_edges = 0;
+    core_reset_pulse(CORE_RESET_MIN, 1'b0);
+    @(negedge clk);
+    $display("core_reset_idle: RREADY high after %0d of the %0d edges at which it had to be low",
+             ready_high_edges, ready_rule_edges);
+    if (ready_rule_edges != CORE_RESET_MIN) begin
+      fail($sformatf("core_reset_idle: RREADY checked after %0d edges of the reset, expected %0d",
+                     ready_rule_edges, CORE_RESET_MIN));
+    end
+    wait_core_out_of_reset("core reset with the read channel idle");
+  endtask
+
+  // rst_n alone near the end of the only tile burst of a one-block list.
+  // Read data come in every cycle, so the last RLAST is taken while rst_n is
+  // still low and RREADY is checked low after several edges of the reset.
+  task automatic core_reset_drain();
+    traffic_fast();
+    start_list_with("straddle", 0, 1, 1'b1, CTRL_START);
+    wait_until("tile beats", 20000, tile_beats, 120);
+    if (bursts_open != 1 || open_by_id[1] != 1 || m_axi_arvalid !== 1'b0) begin
+      stop_fail($sformatf("not a single tile burst in flight: %0d bursts, %0d tile bursts, ARVALID %b",
+                          bursts_open, open_by_id[1], m_axi_arvalid));
+    end
+    ready_rule_edges = 0;
+    ready_high_edges = 0;
+    core_reset_pulse(CORE_RESET_MIN, 1'b0);
+    @(negedge clk);
+    $display("core_reset_drain: last RLAST taken at edge %0d of the reset", drain_end_cycle - reset_first_cycle);
+    $display("core_reset_drain: RREADY high after %0d of the %0d edges at which it had to be low",
+             ready_high_edges, ready_rule_edges);
+    if (bursts_open != 0 || ready_rule_edges < 4) begin
+      fail($sformatf("core_reset_drain: %0d bursts left after the reset, RREADY checked after %0d edges",
+                     bursts_open, ready_rule_edges));
+    end
+    wait_core_out_of_reset("core reset at the end of a tile burst");
+    run_slice("straddle", 0, 1);
+  endtask
+
   // Blocks four pixels wide at full rate with pix_ready high: the list, then
   // each block alone as a list of one, so that no block follows it
   task automatic narrow_blocks();
@@ -1722,6 +1783,10 @@ module eac_top_tb;
 
     traffic_random(70, 70, 70);
     run_list("shapes");
+
+    // With nothing in flight, then at the end of a tile burst
+    core_reset_idle();
+    core_reset_drain();
   endtask
 
   // reg_rst_n alone in mid traffic, and in every cycle of a core register
