@@ -28,6 +28,11 @@ if {[string match 6_* $source]} {
 set eac_timing_views 1
 set ::clock_tree_built 1
 read_sdc $sdc_func
+# scan_en is freed so that the views carry its setup and hold to clk, which
+# the top's shift entry analysis times. Held at 0 it had no arc. The scan
+# cells' SI checks conditioned on SE high then count too, so the scan_in
+# arcs take the values that apply in shift. Every other arc is unchanged.
+free_scan_enable
 set_propagated_clock [all_clocks]
 time_view_inputs $corner
 
