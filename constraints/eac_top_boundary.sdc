@@ -30,9 +30,15 @@ set_false_path -hold -from [get_ports {rst_n m_axi_aresetn reg_rst_n trst_n}]
 if {$::eac_mode ne "func"} {
   set jtag [at_mean_arrival tck]
   set group [at_mean_arrival tap2]
+  set own_budget {rst_n m_axi_aresetn reg_rst_n trst_n tms tdi}
+  # At shift entry scan_en takes the protocol's window on tck instead, and an
+  # input delay with a reference pin can be neither replaced nor unset.
+  if {$::eac_mode eq "shift_entry"} {
+    lappend own_budget scan_en
+  }
   set test_inputs {}
   foreach port [all_inputs -no_clocks] {
-    if {[get_full_name $port] ni {rst_n m_axi_aresetn reg_rst_n trst_n tms tdi}} {
+    if {[get_full_name $port] ni $own_budget} {
       lappend test_inputs $port
     }
   }

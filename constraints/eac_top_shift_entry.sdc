@@ -18,7 +18,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # Test access
 # SCAN holds test_mode high, so every group multiplexer takes a tap of tck.
-# scan_en is left free: each shift multiplexer's select moves with it.
+# scan_en is left free: each shift multiplexer's select moves with it, as do
+# every SE pin, every clock gate's test enable and each partition's scan_en.
 set_case_analysis 1 [get_pins -of_objects [get_nets test_mode] -filter "direction == output"]
 
 # Group multiplexers
@@ -30,7 +31,7 @@ source [file join [file dirname [info script]] eac_top_boundary.sdc]
 
 # scan_en window
 # The protocol lets scan_en change from 5.5 ns after the fall of tck (8 ns
-# after its rise) until 1 ns before the next rise (11.5 ns). This replaces
-# the test budget that the boundary constraints give every input.
+# after its rise) until 1 ns before the next rise (11.5 ns). The boundary
+# constraints leave scan_en out of their test budget in this mode.
 set_input_delay -clock tck -min 8000 [get_ports scan_en]
 set_input_delay -clock tck -max 11500 [get_ports scan_en]
