@@ -57,14 +57,21 @@ TOP_CHECKS  := flow/checks.tcl flow/top/checks.tcl flow/top/hold.tcl
         top-bumps top-bumps-check early-top check-floorplan-top check-floorplan-top-bad \
         top-shift-entry top-shift-entry-bad
 
-# $(call top_stage,STAGE,SCRIPT,INPUT,EXTRA FILES)
+# $(call top_stage,STAGE,SCRIPT,INPUT,EXTRA FILES,SCAN ENABLE)
+# With SCAN ENABLE set, the stage's database then goes through the scan
+# enable session (flow/top/scan_enable.tcl), which repairs the enable tree
+# against the shift entry window that the stage's functional repair cuts.
 define top_stage
 $(TOP)/$(1).odb: $(3) FORCE | $(TOP)
 	@$(STAMP) check $(TOP)/$(1).stamp $(2) $(3) $(4) $(TOP_COMMON) || { \
 	  echo "eac_top: $(1)"; start=$$$$(date +%s); \
 	  $(TOP_OPENROAD) $(2) > $(TOP)/logs/$(1).log 2>&1 \
 	    || { tail -40 $(TOP)/logs/$(1).log; exit 1; }; \
-	  if grep '^\[WARNING STA-[0-9]*\] .* not found' $(TOP)/logs/$(1).log; then \
+	  $(if $(5),EAC_SCAN_ENABLE_INPUT=$(TOP)/$(1).odb EAC_SCAN_ENABLE_OUTPUT=$(TOP)/$(1).odb \
+	    $(TOP_OPENROAD) flow/top/scan_enable.tcl > $(TOP)/logs/$(1)_scan_enable.log 2>&1 \
+	    || { tail -40 $(TOP)/logs/$(1)_scan_enable.log; exit 1; }; \
+	  cat $(TOP)/reports/scan_enable_$(1).txt;) \
+	  if grep '^\[WARNING STA-[0-9]*\] .* not found' $(TOP)/logs/$(1)*.log; then \
 	    echo "eac_top: $(1) names objects that do not exist"; exit 1; fi; \
 	  $(STAMP) write $(TOP)/$(1).stamp $(2) $(3) $(4) $(TOP_COMMON); \
 	  echo "eac_top: $(1) took $$$$(( $$$$(date +%s) - start )) s"; }
@@ -79,10 +86,11 @@ $(eval $(call top_stage,3_2_dpl,flow/top/detail_place.tcl,$(TOP)/3_1_gpl.odb,$(T
 $(eval $(call top_stage,3_3_chains,flow/top/chains.tcl,$(TOP)/3_2_dpl.odb,$(TOP_CHECKS) flow/top/scan_group.tcl))
 
 # Back end
-TOP_BACK := flow/top/back_end.tcl flow/top/corners.tcl $(PART)/eac_part_fast.lib
+TOP_BACK   := flow/top/back_end.tcl flow/top/corners.tcl $(PART)/eac_part_fast.lib
+TOP_ENABLE := flow/top/scan_enable.tcl flow/top/scan_enable_ends.tcl constraints/eac_top_shift_entry.sdc
 $(eval $(call top_stage,4_1_cts,flow/top/cts.tcl,$(TOP)/3_3_chains.odb,$(TOP_BACK) $(TOP_CHECKS) flow/top/scan_group.tcl flow/top/latency.tcl flow/top/leaf_balance.tcl))
-$(eval $(call top_stage,4_2_repair,flow/top/repair.tcl,$(TOP)/4_1_cts.odb,$(TOP_BACK) $(TOP_CHECKS) flow/top/scan_group.tcl flow/top/latency.tcl))
-$(eval $(call top_stage,5_1_grt,flow/top/global_route.tcl,$(TOP)/4_2_repair.odb,$(TOP_BACK) $(TOP_CHECKS)))
+$(eval $(call top_stage,4_2_repair,flow/top/repair.tcl,$(TOP)/4_1_cts.odb,$(TOP_BACK) $(TOP_CHECKS) $(TOP_ENABLE) flow/top/scan_group.tcl flow/top/latency.tcl,enable))
+$(eval $(call top_stage,5_1_grt,flow/top/global_route.tcl,$(TOP)/4_2_repair.odb,$(TOP_BACK) $(TOP_CHECKS) $(TOP_ENABLE),enable))
 
 # Test-mode hold on the global route: shift, then capture, one session a
 # mode and corner, each reading the one before
@@ -235,7 +243,8 @@ check-chains-top-bad: $(TOP)/3_3_chains.odb
 	  echo "check-chains-top-bad: rejected as expected"
 
 # Entry into and exit from shift: each group multiplexer's select against its
-# taps, with scan_en moving inside the protocol's window, at both corners
+# taps, and an estimate at every scan enable end, with scan_en moving inside
+# the protocol's window, at both corners
 top-shift-entry: $(TOP)/3_2_dpl.odb
 	@for corner in slow fast; do \
 	  EAC_CORNER=$$corner $(TOP_OPENROAD) flow/top/shift_entry.tcl > $(TOP)/logs/shift_entry_$$corner.log 2>&1 \

@@ -41,10 +41,12 @@ proc leads_to {net target} {
 # analysis moves down test_mode's buffer tree to every branch but the one to
 # the gate that makes the scan enable, so the group multiplexers still pass
 # clk and reg_clk while the scan links and the lockup latches get setup and
-# hold repair. The enable itself (scan_en and the TAP's test_mode) changes
-# only while the test clock is stopped, which the shift entry analysis
-# checks, so the paths through that gate are cut. Sign-off holds the enable
-# by case analysis in every mode, so it never times them either.
+# hold repair. The paths through that gate are cut, because scan_en and
+# test_mode are launched by tck and change only while it is stopped, which
+# makes their timing against clk meaningless. The scan enable session after
+# the repair and global route stages (flow/top/scan_enable.tcl) times and
+# repairs them against the shift entry window instead, and flat timing's
+# shift entry mode signs them off.
 proc free_scan_enable {} {
   set block [ord::get_db_block]
   set enable_gate ""
