@@ -97,7 +97,8 @@ scan-doc-bad:
 	  echo "scan-doc-bad: rejected as expected"
 
 # Flat timing of eac_top with each partition's netlist and SPEF in place of
-# its view, every mode at both corners, and skew within each shift group.
+# its view, every mode and the shift entry at both corners, and skew within
+# each shift group.
 # The inputs default to the routed databases of this checkout.
 FLAT_TOP_NETLIST   ?= build/eac_top/6_final.v
 FLAT_TOP_SPEF_SLOW ?= build/eac_top/6_final.spef
@@ -106,7 +107,7 @@ PART_NETLIST       ?= build/eac_part/6_final.v
 PART_SPEF_SLOW     ?= build/eac_part/eac_part_slow.spef
 PART_SPEF_FAST     ?= build/eac_part/eac_part_fast.spef
 FLAT_THREADS       ?= 2
-FLAT_MODES         ?= func shift capture
+FLAT_MODES         ?= func shift capture shift_entry
 FLAT_CORNERS       ?= slow fast
 FLAT_INPUTS        := FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF_SLOW=$(FLAT_TOP_SPEF_SLOW) \
                       FLAT_TOP_SPEF_FAST=$(FLAT_TOP_SPEF_FAST) PART_NETLIST=$(PART_NETLIST) \
@@ -119,6 +120,9 @@ flat-timing:
 
 # A core clock that leaves 315 ps of its period must fail on setup, and the
 # lockup latches' D inputs must count as open once their scan_in bound is cut.
+# At shift entry, a scan_en window that ends after the rise of tck must fail
+# on setup into u_part0, and a clock gate test enable held at 0 must count as
+# untimed.
 flat-timing-bad:
 	@mkdir -p $(CHECKS)
 	@$(FLAT_INPUTS) EAC_SDC_CASE=tests/cases/flat_timing/fast_core_clock.sdc \
@@ -133,6 +137,18 @@ flat-timing-bad:
 	  if [ $$status -ne 1 ] || ! grep -q 'unconstrained endpoints' $(CHECKS)/flat-bad-latch.log; then \
 	    echo "flat-timing-bad: the check did not reject the unbounded latch inputs"; exit 1; fi; \
 	  echo "flat-timing-bad: unbounded latch inputs rejected as expected"
+	@$(FLAT_INPUTS) EAC_SDC_CASE=tests/cases/flat_timing/late_scan_en.sdc \
+	  scripts/flat_timing.sh $(CHECKS)/flat-bad-entry shift_entry slow > $(CHECKS)/flat-bad-entry.log 2>&1; status=$$?; \
+	  grep '^FAIL' $(CHECKS)/flat-bad-entry.log | head -5; \
+	  if [ $$status -ne 1 ] || ! grep -q '^FAIL shift_entry slow: u_part0 setup' $(CHECKS)/flat-bad-entry.log; then \
+	    echo "flat-timing-bad: the check did not reject the late scan_en"; exit 1; fi; \
+	  echo "flat-timing-bad: late scan_en rejected as expected"
+	@$(FLAT_INPUTS) EAC_SDC_CASE=tests/cases/flat_timing/held_clock_gate.sdc \
+	  scripts/flat_timing.sh $(CHECKS)/flat-bad-gate shift_entry slow > $(CHECKS)/flat-bad-gate.log 2>&1; status=$$?; \
+	  grep '^FAIL' $(CHECKS)/flat-bad-gate.log | head -5; \
+	  if [ $$status -ne 1 ] || ! grep -q '^FAIL shift_entry slow: u_part2 has 1 scan enable ends untimed' $(CHECKS)/flat-bad-gate.log; then \
+	    echo "flat-timing-bad: the check did not reject the held clock gate"; exit 1; fi; \
+	  echo "flat-timing-bad: held clock gate rejected as expected"
 
 # Top netlist and placement-estimated SPEF from a placed top, for flat timing
 # ahead of its route: make flat-top-estimate, then make flat-timing with

@@ -13,10 +13,14 @@ for corner in $corners; do
   esac
   for mode in $modes; do
     rm -f "$folder/flat_${mode}_$corner.txt"
+    script=scripts/flat_timing.tcl
+    if [ "$mode" = shift_entry ]; then
+      script=scripts/flat_shift_entry.tcl
+    fi
     EAC_MODE=$mode EAC_CORNER=$corner EAC_REPORTS=$folder \
       EAC_TOP_NETLIST=$FLAT_TOP_NETLIST EAC_TOP_SPEF=$top_spef \
       EAC_PART_NETLIST=$PART_NETLIST EAC_PART_SPEF=$part_spef \
-      OMP_NUM_THREADS=$FLAT_THREADS sta -no_init -exit -threads "$FLAT_THREADS" scripts/flat_timing.tcl \
+      OMP_NUM_THREADS=$FLAT_THREADS sta -no_init -exit -threads "$FLAT_THREADS" $script \
       > "$folder/flat_${mode}_$corner.log" 2>&1 &
   done
   wait
