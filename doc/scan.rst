@@ -130,8 +130,8 @@ Port             Clock edge                       Budget outside the block
 ``scan_in``      rising edge of tap 2             input delay 0 to 2 ns
 ``scan_out``     rising edge of tap 2             output delay 0 to 2 ns
 ``scan_en``      held constant in shift and in    window of 8 to 11.5 ns after
-                 capture; the shift entry         the rising edge of ``tck``,
-                 analysis times its change        with ``tck`` low for 10 ns
+                 capture, timed from its window   the rising edge of ``tck``,
+                 at shift entry (below)           with ``tck`` low for 10 ns
 ``tms``, ``tdi`` rising edge of ``tck``           input delay 0 to 2 ns
 ``tdo``          launched on the falling edge of  output delay 0 to 2 ns against
                  ``tck``                          the rising edge of ``tck``
@@ -140,6 +140,72 @@ Port             Clock edge                       Budget outside the block
 In the functional mode ``test_mode`` holds the internal scan enable low, and
 ``scan_in`` reaches only SI pins and lockup latches, so the scan pins are
 asynchronous there.
+
+Shift entry
+-----------
+
+A change of ``scan_en`` must reach every scan flop's SE pin, every clock
+gate's test enable and both gates of every group multiplexer before the
+first edge that follows it. The shift entry constraints
+(``eac_top_shift_entry.sdc``) run ``tck`` at 12.5 ns with a 10 ns low phase,
+hold ``test_mode`` high, and let ``scan_en`` change from 8 to 11.5 ns after
+the rising edge. Both taps of each group multiplexer pass, so every group
+is timed against its shift tap and the capture tap alike.
+
+Setup binds on ``u_part0``. Its flops clock on tap 0, which is ``tck``
+itself, about 1.06 ns after the ``tck`` pin at SS (0.69 to 0.75 ns to the
+partition's clock pin and about 0.33 ns inside). A change 1 ns before the
+rise therefore has about 2 ns to pass the enable gate in ``u_test_clocks``,
+run along the spine and spread through the partition's enable tree. Each
+later group has 1 ns more. Hold has about 3 ns at every group, because
+``scan_en`` changes no earlier than 8 ns after the rise and the latest tap
+has clocked ``u_part3`` by about 5 ns.
+
+The partition's stages time ``scan_en`` with a budget of 1,000 ps from its
+pin to every SE pin and clock gate, counted to the partition's mean clock
+arrival (``scan_enable_budget``). The top gets the rest:
+
+=========== =============== =================== =======================
+Group       Shift tap (SS)  Partition's share   Top's share, to the pin
+=========== =============== =================== =======================
+``u_part0`` 0 ns            1,000 ps            about 1 ns
+``u_part1`` 1 ns            1,000 ps            about 2 ns
+top         2 ns                                about 3 ns, to its own
+                                                SE pins
+``u_part2`` 3 ns            1,000 ps            about 3 ns
+``u_part3`` 4 ns            1,000 ps            about 4 ns
+=========== =============== =================== =======================
+
+The top's share counts from the latest change of ``scan_en`` to the
+partition's ``scan_en`` pin and leaves out the 28 ps setup uncertainty. The
+partition views carry the setup and hold of ``scan_en`` to ``clk``, so the
+top's stages time each pin against the partition as built rather than
+against the budget.
+
+The top's functional stages cut the paths through the enable gate, since a
+``tck`` launch means nothing against ``clk``. The following analyses time
+them instead, flat timing in its mode ``shift_entry``:
+
+================================ ================= ====== ==================================
+Analysis                         Database          Corner Ends
+================================ ================= ====== ==================================
+``make top-shift-entry``         placed top,       SS, FF multiplexer gates, and every scan
+                                 partition views          enable end as an estimate
+``flow/top/scan_enable.tcl``     after the repair  SS     every scan enable end, setup
+                                 and global route         repaired
+                                 stages
+``make flat-timing``             routed top with   SS, FF every SE pin and clock gate test
+                                 the partitions'          enable of both levels, each
+                                 netlists and SPEF        partition's ``scan_en`` pin, the
+                                                          multiplexer gates
+================================ ================= ====== ==================================
+
+Each analysis fails when a scan enable end is not timed from ``scan_en``.
+The flat analysis counts the ends against the netlist's scan flops and
+clock gates, and fails on any setup or hold miss as well. ``make
+flat-timing-bad`` checks that it rejects a window that ends 1 ns after the
+rise of ``tck`` and a clock gate whose test enable is held at 0. No routed
+database has been through these analyses yet.
 
 Partition chains
 ----------------
