@@ -77,9 +77,25 @@ set out [open $build/reports/scan_enable_$stage.txt w]
 puts $out "eac_top scan enable at shift entry, SS, [expr {$routed ? {global route} : {placement}}] estimates, $input"
 puts $out ""
 lassign [report_ends $out "Before the repair:"] faults misses
-set all_misses [sta::endpoint_violation_count max]
-if {$all_misses > $misses} {
-  lappend faults "[expr {$all_misses - $misses}] setup misses on other paths, which this repair must leave alone"
+
+# Other setup misses
+# The boundary's set_max_delay bounds (resets) are the same in every mode,
+# so the repair may take them too. A clocked miss that scan_en does not
+# start would be an artefact of the taps that this mode mixes.
+set others {}
+foreach pin [sta::endpoints] {
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack] || $slack >= 0} continue
+  set path [sta::vertex_worst_slack_path [lindex [$pin vertices] 0] max]
+  if {[get_full_name [[$path start_path] pin]] eq "scan_en"} continue
+  set end [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0]
+  if {$end ne "" && [$end is_path_delay]} continue
+  lappend others [get_full_name $pin]
+}
+puts $out "Setup misses outside the scan enable and the bounds: [llength $others] [lindex $others 0]"
+puts $out ""
+if {[llength $others]} {
+  lappend faults "[llength $others] clocked setup misses not from scan_en ([lindex $others 0]), which this repair must leave alone"
 }
 if {[llength $faults]} {
   close $out
@@ -89,9 +105,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair
-# Every other setup path of this mode has a tck period of 12.5 ns less the
-# 4 ns spread of the taps, so the repair finds only the scan enable's, which
-# the check above holds it to.
+# Every other clocked path of this mode has a tck period of 12.5 ns less the
+# 4 ns spread of the taps, so the repair finds only the scan enable's and the
+# bounds, which the check above holds it to.
 if {$routed} {
   global_route -start_incremental
 }
