@@ -157,7 +157,9 @@ itself, about 1.06 ns after the ``tck`` pin at SS (0.69 to 0.75 ns to the
 partition's clock pin and about 0.33 ns inside). A change 1 ns before the
 rise therefore has about 2 ns to pass the enable gate in ``u_test_clocks``,
 run along the spine and spread through the partition's enable tree. Each
-later group has 1 ns more. Hold has about 3 ns at every group, because
+later group has 1 ns more. At FF the delay line shrinks more than the
+enable tree, so the top's own clock gates on tap 2 can bind there instead.
+Hold has about 3 ns at every group, because
 ``scan_en`` changes no earlier than 8 ns after the rise and the latest tap
 has clocked ``u_part3`` by about 5 ns.
 
@@ -191,7 +193,7 @@ Analysis                         Database          Corner Ends
 ================================ ================= ====== ==================================
 ``make top-shift-entry``         placed top,       SS, FF multiplexer gates, and every scan
                                  partition views          enable end as an estimate
-``flow/top/scan_enable.tcl``     after the repair  SS     every scan enable end, setup
+``flow/top/scan_enable.tcl``     after the repair  SS, FF every scan enable end, setup
                                  and global route         repaired
                                  stages
 ``make flat-timing``             routed top with   SS, FF every SE pin and clock gate test

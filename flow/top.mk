@@ -59,18 +59,21 @@ TOP_CHECKS  := flow/checks.tcl flow/top/checks.tcl flow/top/hold.tcl
 
 # $(call top_stage,STAGE,SCRIPT,INPUT,EXTRA FILES,SCAN ENABLE)
 # With SCAN ENABLE set, the stage's database then goes through the scan
-# enable session (flow/top/scan_enable.tcl), which repairs the enable tree
-# against the shift entry window that the stage's functional repair cuts.
+# enable sessions (flow/top/scan_enable.tcl, SS then FF), which repair the
+# enable tree against the shift entry window that the stage's functional
+# repair cuts.
 define top_stage
 $(TOP)/$(1).odb: $(3) FORCE | $(TOP)
 	@$(STAMP) check $(TOP)/$(1).stamp $(2) $(3) $(4) $(TOP_COMMON) || { \
 	  echo "eac_top: $(1)"; start=$$$$(date +%s); \
 	  $(TOP_OPENROAD) $(2) > $(TOP)/logs/$(1).log 2>&1 \
 	    || { tail -40 $(TOP)/logs/$(1).log; exit 1; }; \
-	  $(if $(5),EAC_SCAN_ENABLE_INPUT=$(TOP)/$(1).odb EAC_SCAN_ENABLE_OUTPUT=$(TOP)/$(1).odb \
-	    $(TOP_OPENROAD) flow/top/scan_enable.tcl > $(TOP)/logs/$(1)_scan_enable.log 2>&1 \
-	    || { tail -40 $(TOP)/logs/$(1)_scan_enable.log; exit 1; }; \
-	  cat $(TOP)/reports/scan_enable_$(1).txt;) \
+	  $(if $(5),for corner in slow fast; do \
+	    EAC_CORNER=$$$$corner EAC_SCAN_ENABLE_INPUT=$(TOP)/$(1).odb EAC_SCAN_ENABLE_OUTPUT=$(TOP)/$(1).odb \
+	      $(TOP_OPENROAD) flow/top/scan_enable.tcl > $(TOP)/logs/$(1)_scan_enable_$$$$corner.log 2>&1 \
+	      || { tail -40 $(TOP)/logs/$(1)_scan_enable_$$$$corner.log; exit 1; }; \
+	    cat $(TOP)/reports/scan_enable_$(1)_$$$$corner.txt; \
+	  done;) \
 	  if grep '^\[WARNING STA-[0-9]*\] .* not found' $(TOP)/logs/$(1)*.log; then \
 	    echo "eac_top: $(1) names objects that do not exist"; exit 1; fi; \
 	  $(STAMP) write $(TOP)/$(1).stamp $(2) $(3) $(4) $(TOP_COMMON); \

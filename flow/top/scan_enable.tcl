@@ -1,11 +1,15 @@
-# eac_top scan enable tree against the shift entry window, setup at SS, from
-# EAC_SCAN_ENABLE_INPUT to EAC_SCAN_ENABLE_OUTPUT, on global route estimates
-# where the input has routes and on placement estimates otherwise.
+# eac_top scan enable tree against the shift entry window, setup at one
+# corner (EAC_CORNER), from EAC_SCAN_ENABLE_INPUT to EAC_SCAN_ENABLE_OUTPUT,
+# on global route estimates where the input has routes and on placement
+# estimates otherwise. Each corner has a session of its own, since with both
+# loaded the generated taps take the wrong corner's delays.
 # The functional stages cut the paths through the enable gate, because their
 # tck launch means nothing against clk. Here scan_en changes as late as 1 ns
 # before tck rises, and u_part0 clocks on tap 0, about 1.06 ns after the tck
 # pin at SS, so the enable tree has about 1 ns to reach that partition's
-# scan_en pin, which its view times against the partition's own tree.
+# scan_en pin, which its view times against the partition's own tree. At FF
+# the delay line shrinks more than the enable tree, so the top's own clock
+# gates can bind there.
 # Hold is not repaired: scan_en changes no earlier than 8 ns after the edge
 # it follows, several ns behind the latest tap, and the report shows it.
 source flow/libs.tcl
@@ -17,8 +21,9 @@ source flow/top/scan_enable_ends.tcl
 
 set input $::env(EAC_SCAN_ENABLE_INPUT)
 set stage [file rootname [file tail $::env(EAC_SCAN_ENABLE_OUTPUT)]]
-read_kit_liberty SS
-read_liberty $part_views/eac_part_slow.lib
+set corner $::env(EAC_CORNER)
+read_kit_liberty [dict get {slow SS fast FF} $corner]
+read_liberty $part_views/eac_part_$corner.lib
 read_db $input
 set routed [grt::have_routes]
 set ::clock_tree_built 1
@@ -73,8 +78,8 @@ proc report_ends {out title} {
 }
 
 estimate
-set out [open $build/reports/scan_enable_$stage.txt w]
-puts $out "eac_top scan enable at shift entry, SS, [expr {$routed ? {global route} : {placement}}] estimates, $input"
+set out [open $build/reports/scan_enable_${stage}_$corner.txt w]
+puts $out "eac_top scan enable at shift entry, $corner corner, [expr {$routed ? {global route} : {placement}}] estimates, $input"
 puts $out ""
 lassign [report_ends $out "Before the repair:"] faults misses
 
@@ -114,7 +119,7 @@ if {$routed} {
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
 detailed_placement
 if {$routed} {
-  global_route -end_incremental -congestion_report_file $build/reports/congestion_scan_enable.rpt
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_scan_enable_$corner.rpt
 }
 check_placement -verbose
 
@@ -124,7 +129,7 @@ close $out
 report_worst_slack -max
 report_worst_slack -min
 set ends [scan_enable_ends]
-set paths $build/reports/scan_enable_${stage}_paths.txt
+set paths $build/reports/scan_enable_${stage}_${corner}_paths.txt
 file delete $paths
 foreach delay {max min} {
   report_checks -path_delay $delay -to [worst_scan_enable_pins $ends $delay 10] -group_path_count 10 \
