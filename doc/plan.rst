@@ -617,7 +617,10 @@ adds one. The test protocol is therefore:
   until 1 ns before the next rising edge.
 
 A clock gating check on each group multiplexer's select holds the layout to
-that window. The TAP's own flops are not scan flops and stay out of the
+that window. The shift entry analysis also times ``scan_en`` from the window
+to every SE pin, clock gate test enable and partition ``scan_en`` pin at SS
+and FF. Each partition keeps 1,000 ps of it, from its pin to its mean clock
+arrival. The TAP's own flops are not scan flops and stay out of the
 chains, since a shift edge would otherwise overwrite the instruction that
 holds ``test_mode``.
 
