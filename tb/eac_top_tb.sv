@@ -511,6 +511,8 @@ module eac_top_tb;
   int          reordered_bursts = 0;
   int          interleaved_beats = 0;
   int          drain_stall      = 0;
+  int          stray_taken      = 0;
+  longint      stray_cycle      = -1;
   int          ready_rule_edges = 0;
   int          ready_high_edges = 0;
   longint      drain_end_cycle  = -1;
@@ -718,6 +720,10 @@ module eac_top_tb;
 
       // Read data accepted
       r_taken = m_axi_rvalid && m_axi_rready === 1'b1;
+      if (r_taken && r_slot < 0) begin
+        stray_taken++;
+        stray_cycle = cycle;
+      end
       if (r_taken && r_slot >= 0) begin
         slot = r_slot;
         slot_beat[slot]++;
@@ -1640,6 +1646,42 @@ module eac_top_tb;
     run_slice("straddle", 0, 1);
   endtask
 
+  // rst_n alone in the only tile burst of a one-block list, with a beat of an
+  // unknown ID and RLAST taken in the drain. Read data pause for that beat, so
+  // that it comes between two beats of the tile burst. The master must drain
+  // the tile burst to its own RLAST and leave no beat of it to the new list.
+  task automatic core_reset_stray();
+    int strays_before;
+
+    traffic_fast();
+    start_list_with("straddle", 0, 1, 1'b1, CTRL_START);
+    wait_until("tile beats", 20000, tile_beats, 40);
+    if (bursts_open != 1 || open_by_id[1] != 1 || m_axi_arvalid !== 1'b0) begin
+      stop_fail($sformatf("not a single tile burst in flight: %0d bursts, %0d tile bursts, ARVALID %b",
+                          bursts_open, open_by_id[1], m_axi_arvalid));
+    end
+    strays_before = stray_taken;
+    fork
+      core_reset_pulse(CORE_RESET_MIN, 1'b0);
+      begin
+        repeat (4) @(negedge clk);
+        r_valid_percent = 0;
+        inject_stray    = 1'b1;
+        wait_injected("beat of an unknown ID in the drain");
+        r_valid_percent = 100;
+      end
+    join
+    expect_drain_status("core reset with a beat of an unknown ID in the drain");
+    $display("core_reset_stray: beat of an unknown ID taken at edge %0d of the reset, tile RLAST at edge %0d",
+             stray_cycle - reset_first_cycle, drain_end_cycle - reset_first_cycle);
+    if (stray_taken != strays_before + 1 || stray_cycle >= drain_end_cycle) begin
+      fail($sformatf("core_reset_stray: %0d beats of an unknown ID taken, the last at cycle %0d, tile RLAST at %0d",
+                     stray_taken - strays_before, stray_cycle, drain_end_cycle));
+    end
+    wait_core_out_of_reset("core reset with a beat of an unknown ID in the drain");
+    run_slice("straddle", 0, 1);
+  endtask
+
   // Blocks four pixels wide at full rate with pix_ready high: the list, then
   // each block alone as a list of one, so that no block follows it
   task automatic narrow_blocks();
@@ -1784,9 +1826,10 @@ module eac_top_tb;
     traffic_random(70, 70, 70);
     run_list("shapes");
 
-    // With nothing in flight, then at the end of a tile burst
+    // Idle, at the end of a tile burst, and with a stray beat in the drain
     core_reset_idle();
     core_reset_drain();
+    core_reset_stray();
   endtask
 
   // reg_rst_n alone in mid traffic, and in every cycle of a core register
