@@ -1807,8 +1807,8 @@ module eac_top_tb;
     // and the slow read data makes the drain outlast the reset.
     traffic_random(100, 40, 100);
     start_list("straddle");
-    hold_tile_reads = 1'b1;
     wait_until("tile reads", 20000, tile_reads, 1);
+    hold_tile_reads = 1'b1;
     wait_tile_read_pending();
     fork
       begin
