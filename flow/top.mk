@@ -90,7 +90,7 @@ $(eval $(call top_stage,3_3_chains,flow/top/chains.tcl,$(TOP)/3_2_dpl.odb,$(TOP_
 
 # Back end
 TOP_BACK   := flow/top/back_end.tcl flow/top/corners.tcl $(PART)/eac_part_fast.lib
-TOP_ENABLE := flow/top/scan_enable.tcl flow/top/scan_enable_ends.tcl constraints/eac_top_shift_entry.sdc
+TOP_ENABLE := flow/top/scan_enable.tcl flow/top/scan_enable_ends.tcl flow/top/route_layers.tcl constraints/eac_top_shift_entry.sdc
 $(eval $(call top_stage,4_1_cts,flow/top/cts.tcl,$(TOP)/3_3_chains.odb,$(TOP_BACK) $(TOP_CHECKS) flow/top/scan_group.tcl flow/top/latency.tcl flow/top/leaf_balance.tcl))
 $(eval $(call top_stage,4_2_repair,flow/top/repair.tcl,$(TOP)/4_1_cts.odb,$(TOP_BACK) $(TOP_CHECKS) $(TOP_ENABLE) flow/top/scan_group.tcl flow/top/latency.tcl,enable))
 $(eval $(call top_stage,5_1_grt,flow/top/global_route.tcl,$(TOP)/4_2_repair.odb,$(TOP_BACK) $(TOP_CHECKS) $(TOP_ENABLE),enable))
@@ -100,7 +100,7 @@ $(eval $(call top_stage,5_1_grt,flow/top/global_route.tcl,$(TOP)/4_2_repair.odb,
 TOP_HOLD_STEPS := shift_slow shift_fast capture_slow capture_fast
 
 $(TOP)/5_1_hold.odb: $(TOP)/5_1_grt.odb FORCE | $(TOP)
-	@$(STAMP) check $(TOP)/5_1_hold.stamp flow/top/test_hold.tcl flow/top/latency.tcl $(TOP)/5_1_grt.odb $(TOP_BACK) $(TOP_CHECKS) \
+	@$(STAMP) check $(TOP)/5_1_hold.stamp flow/top/test_hold.tcl flow/top/latency.tcl flow/top/route_layers.tcl $(TOP)/5_1_grt.odb $(TOP_BACK) $(TOP_CHECKS) \
 	    $(TOP_COMMON) || { \
 	  echo "eac_top: 5_1_hold"; start=$$(date +%s); input=$(TOP)/5_1_grt.odb; \
 	  for step in $(TOP_HOLD_STEPS); do \
@@ -111,7 +111,7 @@ $(TOP)/5_1_hold.odb: $(TOP)/5_1_grt.odb FORCE | $(TOP)
 	    input=$$output; \
 	  done; \
 	  cp $$input $@; \
-	  $(STAMP) write $(TOP)/5_1_hold.stamp flow/top/test_hold.tcl flow/top/latency.tcl $(TOP)/5_1_grt.odb $(TOP_BACK) $(TOP_CHECKS) \
+	  $(STAMP) write $(TOP)/5_1_hold.stamp flow/top/test_hold.tcl flow/top/latency.tcl flow/top/route_layers.tcl $(TOP)/5_1_grt.odb $(TOP_BACK) $(TOP_CHECKS) \
 	    $(TOP_COMMON); \
 	  echo "eac_top: 5_1_hold took $$(( $$(date +%s) - start )) s"; }
 
@@ -119,7 +119,7 @@ $(eval $(call top_stage,5_2_route,flow/top/detail_route.tcl,$(TOP)/5_1_hold.odb,
 # Repair of the route's last markers, apart from the final stage until it
 # converges: in r10 its router, in a session of its own, read 632 markers
 # after its first iteration where the route it took up had 5.
-$(eval $(call top_stage,5_3_drc,flow/top/drc_repair.tcl,$(TOP)/5_2_route.odb,$(TOP_BACK)))
+$(eval $(call top_stage,5_3_drc,flow/top/drc_repair.tcl,$(TOP)/5_2_route.odb,$(TOP_BACK) flow/route_markers.tcl flow/top/route_layers.tcl))
 TOP_FINAL_FROM ?= 5_2_route
 export EAC_TOP_FINAL_FROM := $(TOP_FINAL_FROM)
 $(eval $(call top_stage,6_final,flow/top/final.tcl,$(TOP)/$(TOP_FINAL_FROM).odb,$(TOP_BACK)))

@@ -2,6 +2,7 @@
 source flow/libs.tcl
 source flow/top/settings.tcl
 source flow/top/back_end.tcl
+source flow/top/route_layers.tcl
 source flow/top/corners.tcl
 source flow/checks.tcl
 source flow/top/checks.tcl
@@ -66,7 +67,7 @@ set_propagated_clock [all_clocks]
 set_kit_rc
 apply_dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
-set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
+route_adjustments
 hold_hand_built
 
 pin_access
