@@ -27,7 +27,7 @@ PART_ORFS_V := $(PART_ORFS)/results/asap7/eac_part/base/1_2_yosys.v
 
 .PHONY: FORCE part-synth part-floorplan part-pdn part-scan part-gpl part-place \
         part-report part-image check-floorplan check-floorplan-bad \
-        part-chains check-chains-bad check-sync-end-bad part-cts part-repair part-grt part-route part-route-fix part-eco part-final \
+        part-chains check-chains-bad check-sync-end-bad part-cts part-repair part-grt part-route part-eco part-final \
         part-final-report part-routed-image part-views
 
 $(PART):
@@ -84,21 +84,17 @@ $(eval $(call part_stage,5_1_grt,flow/part/global_route.tcl,$(PART)/4_2_repair.o
 STAGE_SETTING_5_2_route = $(EAC_ROUTE_ITERATIONS)
 $(eval $(call part_stage,5_2_route,flow/part/detail_route.tcl,$(PART)/5_1_grt.odb,$(PART_BACK)))
 
-# Nets that the router left with markers lose their wires and are routed
-# again, the rest of the route kept
-$(eval $(call part_stage,5_2_fix,flow/part/route_fix.tcl,$(PART)/5_2_route.odb,$(PART_BACK) flow/route_markers.tcl $(PART)/reports/route_drc.rpt))
-
 # ECO on the routed database: threshold swaps only, on the parasitics of the
 # route, extracted in a session of their own. No wire changes.
-PART_ECO := flow/part/eco.tcl flow/part/extract.tcl $(PART)/5_2_fix.odb $(PART_BACK) flow/checks.tcl $(PART_COMMON)
+PART_ECO := flow/part/eco.tcl flow/part/extract.tcl $(PART)/5_2_route.odb $(PART_BACK) flow/checks.tcl $(PART_COMMON)
 
-$(PART)/5_3_eco.odb: $(PART)/5_2_fix.odb FORCE | $(PART)
+$(PART)/5_3_eco.odb: $(PART)/5_2_route.odb FORCE | $(PART)
 	@$(STAMP) check $(PART)/5_3_eco.stamp $(PART_ECO) || { \
 	  echo "eac_part: 5_3_eco"; start=$$(date +%s); spef=$(PART)/reports/5_3_eco.spef; \
-	  EAC_EXTRACT_INPUT=$(PART)/5_2_fix.odb EAC_EXTRACT_OUTPUT=$$spef $(OPENROAD) flow/part/extract.tcl \
+	  EAC_EXTRACT_INPUT=$(PART)/5_2_route.odb EAC_EXTRACT_OUTPUT=$$spef $(OPENROAD) flow/part/extract.tcl \
 	    > $(PART)/logs/5_3_eco_extract.log 2>&1 \
 	    || { tail -40 $(PART)/logs/5_3_eco_extract.log; exit 1; }; \
-	  EAC_ECO_INPUT=$(PART)/5_2_fix.odb EAC_ECO_SPEF=$$spef EAC_ECO_OUTPUT=$@ \
+	  EAC_ECO_INPUT=$(PART)/5_2_route.odb EAC_ECO_SPEF=$$spef EAC_ECO_OUTPUT=$@ \
 	    $(OPENROAD) flow/part/eco.tcl > $(PART)/logs/5_3_eco.log 2>&1 \
 	    || { tail -40 $(PART)/logs/5_3_eco.log; exit 1; }; \
 	  if grep '^\[WARNING STA-[0-9]*\] .* not found' $(PART)/logs/5_3_eco.log; then \
@@ -107,8 +103,8 @@ $(PART)/5_3_eco.odb: $(PART)/5_2_fix.odb FORCE | $(PART)
 	  $(STAMP) write $(PART)/5_3_eco.stamp $(PART_ECO); \
 	  echo "eac_part: 5_3_eco took $$(( $$(date +%s) - start )) s"; }
 
-# The final stage takes the ECO's database (PART_FINAL_FROM=5_2_fix takes
-# the route as it is).
+# The final stage takes the ECO's database (PART_FINAL_FROM=5_2_route takes
+# the detailed route as it is).
 PART_FINAL_FROM ?= 5_3_eco
 export EAC_FINAL_FROM := $(PART_FINAL_FROM)
 $(eval $(call part_stage,6_final,flow/part/final.tcl,$(PART)/$(PART_FINAL_FROM).odb,$(PART_BACK)))
@@ -124,7 +120,6 @@ part-cts: $(PART)/4_1_cts.odb
 part-repair: $(PART)/4_2_repair.odb
 part-grt: $(PART)/5_1_grt.odb
 part-route: $(PART)/5_2_route.odb
-part-route-fix: $(PART)/5_2_fix.odb
 part-eco: $(PART)/5_3_eco.odb
 part-final: $(PART)/6_final.odb $(PART)/6_final.gds
 
