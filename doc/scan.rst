@@ -206,14 +206,13 @@ Each analysis fails when a scan enable end is not timed from ``scan_en``.
 The flat analysis counts the ends against the netlist's scan flops and
 clock gates, and fails on any setup or hold miss as well. ``make
 flat-timing-bad`` checks that it rejects a window that ends 1 ns after the
-rise of ``tck`` and a clock gate whose test enable is held at 0. No routed
-database has been through these analyses yet.
+rise of ``tck`` and a clock gate whose test enable is held at 0.
 
 Partition chains
 ----------------
 
 The table is written by ``scripts/scan_doc.py`` (``make scan-doc``), which
-traces every chain in the final netlist of the partition's run r08
+traces every chain in the final netlist of the delivered partition, run r36
 (``build/eac_part/6_final.v``), through the hold buffers that the flow put on
 its links. Link cells are the buffers, inverters and latches between a chain's
 pins and flops. The gate-level shift simulation ``make scan-part`` traces the
@@ -230,13 +229,10 @@ the spine and back. Every flop on them is clocked through the top's own group
 multiplexers (``u_top_mux`` or ``u_top_reg_mux``), which both pass tap 2 in
 shift. The TAP's flops are not scan flops and stay out, and no chain ends on a
 synchronizer's first stage. The table is traced in the final netlist of the
-top's run r10 (``build/eac_top/6_final.v``), and the second table shows how
-the partitions' chains cross the top, with the side of each lockup latch.
-Run r10 predates the fill head copies, so its table still shows 8 top chains
-of at most 478 flops. The top now has 4,724 scan flops in 10 chains of 472
-and 473, and the table is traced again from the next routed top. The
-floorplan check traces every chain and its flops' clocks in the stitched
-database (``make check-floorplan-top``).
+delivered top, run r34 (``build/eac_top/6_final.v``), and the second table
+shows how the partitions' chains cross the top, with the side of each lockup
+latch. The floorplan check traces every chain and its flops' clocks in the
+stitched database (``make check-floorplan-top``).
 
 .. include:: generated/eac_top_chains.rst
 
