@@ -590,16 +590,16 @@ with its own chains (2 ns), ``u_part2`` (3 ns) and ``u_part3`` (4 ns), at the
 slow corner. The delay line is built from the kit's inverters in pairs, so
 that rising and falling edges are delayed alike. Every chain lies within one
 group and has at most 500 flops. The chain counts were fixed at the first
-synthesis with 10% margin under 500 (450 flops a chain). The partition has
-7,348 flops, so it has 17 chains of at most 433 (``scan_in[16:0]``,
-``scan_out[16:0]``). The top had 3,526 scan flops of its own at the first
-synthesis, in 8 chains. The pixel port's skid register and the fill head
-copies at the partition drops have since brought it to 4,724, which 8 chains
-of 500 cannot hold, so it has 10 chains of at most 473. That leaves 27 flops
-(5%) under the limit in the longest chain, not the 10% of the first
-synthesis. The margin was there for growth between the first synthesis and
-the stitch. The flow now stitches from the final netlist and the floorplan
-check counts every chain, so a further top change that adds flops must add
+synthesis with 10% margin under 500 (450 flops a chain): the partition had
+7,348 flops there, so it has 17 chains (``scan_in[16:0]``,
+``scan_out[16:0]``), and the top had 3,526 scan flops of its own, in 8
+chains. The pixel port's skid register and the fill head copies at the
+partition drops have since grown the top past what 8 chains of 500 hold, so
+it has 10 chains. The margin was there for growth between the first
+synthesis and the stitch; the chain tables of the scan and test access page
+give each chain's length in the delivered netlists. The flow stitches from
+the final netlist and the floorplan check counts every chain, so a further
+top change that adds flops must add
 a chain with it. That makes 78 chains on the top's ``scan_in[77:0]`` and
 ``scan_out[77:0]``: bits 17k to 17k + 16 for ``u_part<k>`` and bits 77:68 for
 the top. Scan pins are timed against the

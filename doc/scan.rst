@@ -90,8 +90,9 @@ A pattern is then applied as follows:
    and a group multiplexer that switches outside it cuts a shift edge short
    or adds one.
 2. Shift with ``tck`` running at 5 ns, one bit a rising edge into all
-   chains at once. The longest chain has 473 flops (the top's), so 473 edges
-   load all of them. The lockup latches add no shift cycle.
+   chains at once, with as many edges as the longest chain of either level
+   has flops (the chain tables below give each chain's length), so that
+   every chain is loaded. The lockup latches add no shift cycle.
 3. Stop ``tck`` low and lower ``scan_en`` within the same window.
 4. Give one ``tck`` pulse to capture. The scan flops of both levels take
    their D inputs on tap 2 of the delay line, so paths between the partitions

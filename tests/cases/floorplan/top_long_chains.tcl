@@ -1,3 +1,3 @@
-# Top flow settings with a chain limit below the top's chains of 472 and 473 flops; the chain rule must fail on them
+# Top flow settings with a chain limit of 400, below the length of every top chain; the chain rule must fail on them
 source flow/top/settings.tcl
 set scan_chain_limit 400
