@@ -9,11 +9,6 @@ set clock_cluster_diameter 40
 # A clock gate with at most this many flops drives one buffer for each leaf's
 # worth of them in place of the builder's subtree.
 set gated_leaf_limit       32
-# Such a leaf is split again, at the median along its longer side, while
-# its flops spread over more than this. On r32's route one leaf of 15 flops
-# over 33 x 15 um ran some 70 um in series, and its far flops read a 79 ps
-# clock edge at TT.
-set gated_leaf_span        30
 set clock_wire_layer       M5
 # Gated leaf buffers and clock gates take the nearest bin of this size whose
 # cells stay under this share of its area (cts.tcl, spread_clock_cells).

@@ -48,9 +48,7 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
 # and four leaf buffers, 240 BUFx12 in the same rows, and r18's route stalled
 # there at 36 markers, between the gates' outputs and their root buffers. A
 # gate with up to gated_leaf_limit flops drives one buffer for each leaf's
-# worth of them, its flops split at the median along their longer side, and
-# each half split again while its flops spread over more than
-# gated_leaf_span.
+# worth of them, its flops split at the median along their longer side.
 proc gated_subtree {net} {
   set buffers {}
   set sinks {}
@@ -73,24 +71,6 @@ proc gated_subtree {net} {
   return [list $buffers $sinks]
 }
 
-# Flops of a gated leaf ({iterm x y} each), split at the median along the
-# longer side when asked to, and again while a part spreads over more than
-# gated_leaf_span
-proc gated_leaf_groups {located split} {
-  global gated_leaf_span dbu
-  set xs [lmap entry $located {lindex $entry 1}]
-  set ys [lmap entry $located {lindex $entry 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $located] < 2 || (!$split && max($width, $height) <= $gated_leaf_span * $dbu)} {
-    return [list $located]
-  }
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $located]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [gated_leaf_groups [lrange $sorted 0 [expr {$half - 1}]] 0] \
-                 [gated_leaf_groups [lrange $sorted $half end] 0]]
-}
-
 set dbu [$block getDbUnitsPerMicron]
 set merged 0
 set removed 0
@@ -102,7 +82,16 @@ foreach gate [$block getInsts] {
   if {[llength $buffers] < 2 || [llength $sinks] > $gated_leaf_limit} continue
   if {[lsearch -glob [lmap iterm $sinks {[[$iterm getInst] getMaster] getName}] ICG*] >= 0} continue
   set located [lmap iterm $sinks {list $iterm {*}[[$iterm getInst] getLocation]}]
-  set groups [gated_leaf_groups $located [expr {[llength $sinks] > $clock_cluster_size}]]
+  set groups [list $located]
+  if {[llength $sinks] > $clock_cluster_size} {
+    set xs [lmap entry $located {lindex $entry 1}]
+    set ys [lmap entry $located {lindex $entry 2}]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                     >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $index $located]
+    set half [expr {[llength $sorted] / 2}]
+    set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  }
   foreach iterm $sinks {
     $iterm disconnect
   }
@@ -141,22 +130,6 @@ foreach gate [$block getInsts] {
 }
 global_connect
 puts "cts: $merged small gated subtrees on one buffer a leaf, $removed buffers taken out, $added put in"
-set widest 0
-foreach gate [$block getInsts] {
-  if {![string match gated_leaf_* [$gate getName]]} continue
-  set located [lmap iterm [[[$gate findITerm Y] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    list $iterm {*}[[$iterm getInst] getLocation]
-  }]
-  set xs [lmap entry $located {lindex $entry 1}]
-  set ys [lmap entry $located {lindex $entry 2}]
-  set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
-                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-  if {$span > $widest} {
-    set widest $span
-  }
-}
-puts [format "cts: the widest gated leaf spreads over %.1f um (limit %s um)" [expr {double($widest) / $dbu}] $gated_leaf_span]
 
 # Clock cells, spread
 # The tree builder moves every clock gate to the middle of its output net,
