@@ -409,7 +409,10 @@ proc delay_root {driver pins target prefix {edge rise}} {
 # A partition's clock net that has no lockup latch on it has one sink, so the
 # tree builder leaves it alone. Its multiplexer, or a buffer that placement
 # put on the net, can stand 300 um from the partition's clock pin, so a long
-# net gets a chain of tree buffers along the way.
+# net gets a chain of tree buffers along the way, the last beside the pin.
+# The pin takes 14.3 fF, the partition's own wire to its root buffer, and
+# with the last buffer a step short of it (74 um) its edge at SS was 124 ps
+# on the placement estimate (r39).
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -432,11 +435,11 @@ foreach inst [$block getInsts] {
   set box [$pin getBBox]
   set x1 [expr {([$box xMin] + [$box xMax]) / 2}]
   set y1 [expr {min(([$box yMin] + [$box yMax]) / 2, [[$block getCoreArea] yMax])}]
-  set count [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / ($part_clock_step * $dbu))}]
+  set count [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / ($part_clock_step * $dbu)))}]
   if {[llength [$net getITerms]] == 2 && $count > 0} {
     for {set i $count} {$i >= 1} {incr i -1} {
-      set x [expr {($x0 + ($x1 - $x0) * $i / ($count + 1.0)) / $dbu}]
-      set y [expr {($y0 + ($y1 - $y0) * $i / ($count + 1.0)) / $dbu}]
+      set x [expr {($x0 + ($x1 - $x0) * $i / double($count)) / $dbu}]
+      set y [expr {($y0 + ($y1 - $y0) * $i / double($count)) / $dbu}]
       set name part${index}_clock_feed_$i
       insert_buffer -net [[[$driver findITerm Y] getNet] getName] -buffer_cell $part_feed_buffer -location [list $x $y] \
         -buffer_name $name -net_name ${name}_net
@@ -558,7 +561,10 @@ foreach pin $latch_pins {
     if {[[lindex $chain end] getName] ne $root} {
       error "cts: u_part$index's clock feed does not lead to $root"
     }
-    dict set root_feeds $root [lmap inst $chain {expr {[leads_target $inst] ? $inst : [continue]}}]
+    # The buffer that drives the partition's clock pin feeds no relay: a
+    # relay's wire on that net gave u_part1's pin a 169.8 ps edge at TT
+    # (r34).
+    dict set root_feeds $root [lmap inst [lrange $chain 1 end] {expr {[leads_target $inst] ? $inst : [continue]}}]
   }
 }
 set latch_leaves {}
@@ -566,20 +572,10 @@ set number 0
 dict for {key pins} $groups {
   lassign $key index root
   set feeds [dict get $root_feeds $root]
-  set clusters {}
-  set cluster {}
-  foreach entry [lsort -integer -index 1 [lmap pin $pins {list $pin [lindex [[$pin getInst] getLocation] 1]}]] {
-    lassign $entry pin y
-    if {[llength $cluster] && ($y - $start > $clock_cluster_diameter * $dbu || [llength $cluster] >= $clock_cluster_size)} {
-      lappend clusters $cluster
-      set cluster {}
-    }
-    if {![llength $cluster]} {
-      set start $y
-    }
-    lappend cluster $pin
-  }
-  lappend clusters $cluster
+  # Clusters within the leaf diameter both ways: taken by height alone, the
+  # clusters of latches along a partition's edge spread up to 141 um (r39).
+  set clusters [lmap group [span_groups [lmap pin $pins {list $pin {*}[[$pin getInst] getLocation]}] \
+    [expr {$clock_cluster_diameter * $dbu}] $clock_cluster_size] {lmap entry $group {lindex $entry 0}}]
   foreach cluster $clusters {
     set x [expr {[mean [lmap pin $cluster {lindex [[$pin getInst] getLocation] 0}]] / $dbu}]
     set y [expr {[mean [lmap pin $cluster {lindex [[$pin getInst] getLocation] 1}]] / $dbu}]

@@ -5,11 +5,31 @@
 # flop, and the routed leaves of those gates came last, with a 167.6 ps edge
 # at TT (r10). The AXI head gate's flops came about 90 ps before the rest,
 # so the top's shift group spread 300 ps at SS. Each tree is evened out at
-# its leaves: a leaf with a slow edge is split, a builder's delay buffer
-# whose sinks all lie late is taken out, and every leaf whose sinks come
-# early gets a buffer of the tree's kind and delay buffers ahead of it until
-# its latest sink comes within the tolerance of the tree's target.
+# its leaves: a wide leaf or one with a slow edge is split, a builder's
+# delay buffer whose sinks all lie late is taken out, and every leaf whose
+# sinks come early gets a buffer of the tree's kind at their centre and
+# delay buffers ahead of it until its latest sink comes within the
+# tolerance of the tree's target.
 set ::leaf_buffers 0
+
+# Sinks ({item x y} each, in database units) in groups within span and of at
+# most size each: split at the median along the longer side, first anyway
+# when force is set, then while a part is wider than span or larger than
+# size
+proc span_groups {located span size {force 0}} {
+  set xs [lmap entry $located {lindex $entry 1}]
+  set ys [lmap entry $located {lindex $entry 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $located] < 2
+      || (!$force && max($width, $height) <= $span && [llength $located] <= $size)} {
+    return [list $located]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $located]
+  set half [expr {[llength $sorted] / 2}]
+  concat [span_groups [lrange $sorted 0 [expr {$half - 1}]] $span $size] \
+         [span_groups [lrange $sorted $half end] $span $size]
+}
 
 proc tree_sinks {root} {
   set sinks {}
@@ -59,7 +79,8 @@ proc cone_sinks {inst} {
 }
 
 proc leaf_balance {root} {
-  global clock_buffer delay_buffer leaf_fraction leaf_tolerance leaf_buffer_limit leaf_slew_limit
+  global clock_buffer delay_buffer leaf_fraction leaf_tolerance leaf_buffer_limit leaf_slew_limit \
+    clock_cluster_diameter clock_cluster_size
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set sinks [tree_sinks $root]
@@ -68,8 +89,12 @@ proc leaf_balance {root} {
   set delays {}
 
   # Long leaves
-  # A leaf whose sinks see a slow edge is split: the half of its sinks
-  # farther from its driver gets a buffer of its own at their centre.
+  # The builder leaves some sinks far apart on one net: a clock gate's few
+  # flops along the spine, up to 170 um apart on one leaf (r39). A leaf whose
+  # sinks spread over more than the builder's cluster diameter, or see a
+  # slow edge, is split at the median of its longer side until every part
+  # lies within the diameter, and each part gets a buffer of its own at its
+  # centre, as does a leaf whose driver stands farther than the diameter.
   set split 0
   set leaves {}
   foreach inst $sinks {
@@ -77,24 +102,33 @@ proc leaf_balance {root} {
   }
   dict for {name members} $leaves {
     set slew [tcl::mathfunc::max {*}[lmap inst $members {get_property [sta::find_pin "[$inst getName]/CLK"] slew_max}]]
-    if {$slew <= $leaf_slew_limit || [llength $members] < 4} continue
-    set net [$block findNet $name]
-    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-    lassign [$driver getLocation] dx dy
-    set ranked [lsort -integer -index 0 [lmap inst $members {
-      lassign [$inst getLocation] x y
-      list [expr {abs($x - $dx) + abs($y - $dy)}] $inst
-    }]]
-    set far [lmap entry [lrange $ranked [expr {[llength $ranked] / 2}] end] {lindex $entry 1}]
-    set x [expr {[mean [lmap inst $far {lindex [$inst getLocation] 0}]] / $dbu}]
-    set y [expr {[mean [lmap inst $far {lindex [$inst getLocation] 1}]] / $dbu}]
-    insert_buffer -buffer_cell $clock_buffer -load_pins [lmap inst $far {sta::find_pin "[$inst getName]/CLK"}] \
-      -location [list $x $y] -buffer_name leaf_split_$split -net_name leaf_split_${split}_net
-    set net [[[lindex $far 0] findITerm CLK] getNet]
-    set buffer [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-    [[$buffer findITerm Y] getNet] setSigType CLOCK
-    lappend delays $buffer
-    incr split
+    set located [lmap inst $members {list $inst {*}[$inst getLocation]}]
+    set groups [span_groups $located [expr {$clock_cluster_diameter * $dbu}] $clock_cluster_size \
+      [expr {$slew > $leaf_slew_limit && [llength $members] >= 4}]]
+    if {[llength $groups] < 2} {
+      # One group: it gets a buffer of its own only where its driver stands
+      # farther than the diameter from its centre (a builder's leaf buffer
+      # 58 um from its two flops read a 98 ps edge at SS, r39).
+      set net [$block findNet $name]
+      set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+      if {$driver eq ""} continue
+      lassign [$driver getLocation] dx dy
+      set cx [mean [lmap entry $located {lindex $entry 1}]]
+      set cy [mean [lmap entry $located {lindex $entry 2}]]
+      if {abs($dx - $cx) + abs($dy - $cy) <= $clock_cluster_diameter * $dbu} continue
+    }
+    foreach group $groups {
+      set part [lmap entry $group {lindex $entry 0}]
+      set x [expr {[mean [lmap entry $group {lindex $entry 1}]] / $dbu}]
+      set y [expr {[mean [lmap entry $group {lindex $entry 2}]] / $dbu}]
+      insert_buffer -buffer_cell $clock_buffer -load_pins [lmap inst $part {sta::find_pin "[$inst getName]/CLK"}] \
+        -location [list $x $y] -buffer_name leaf_split_$split -net_name leaf_split_${split}_net
+      set net [[[lindex $part 0] findITerm CLK] getNet]
+      set buffer [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+      [[$buffer findITerm Y] getNet] setSigType CLOCK
+      lappend delays $buffer
+      incr split
+    }
   }
   if {$split} {
     detailed_placement
@@ -175,8 +209,16 @@ proc leaf_balance {root} {
         set cell $clock_buffer
         set from [$block findNet $name]
       }
-      set driver [lindex [lmap iterm [$from getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-      set location [lmap value [$driver getLocation] {expr {double($value) / $dbu}}]
+      # The leaf's own buffer stands at the centre of its sinks, and the
+      # delay buffers ahead of it at the driver. At the driver, leaf buffers
+      # stood up to 68 um from their flops (r39).
+      if {[dict exists $heads $anchor]} {
+        set driver [lindex [lmap iterm [$from getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+        set location [lmap value [$driver getLocation] {expr {double($value) / $dbu}}]
+      } else {
+        set location [list [expr {[mean [lmap inst $members {lindex [$inst getLocation] 0}]] / $dbu}] \
+                           [expr {[mean [lmap inst $members {lindex [$inst getLocation] 1}]] / $dbu}]]
+      }
       insert_buffer -load_pins $loads -buffer_cell $cell -location $location \
         -buffer_name $buffer_name -net_name ${buffer_name}_net
       set feed [[[lindex $members 0] findITerm CLK] getNet]
@@ -205,6 +247,6 @@ proc leaf_balance {root} {
     $buffer setDoNotTouch 1
   }
   set values [dict values $arrivals]
-  puts [format "leaf_balance: %s, %d sinks from %.1f-%.1f ps to %.1f-%.1f ps (target %.1f), %d leaves split, %d builder delay buffers out, %d leaf buffers in" \
+  puts [format "leaf_balance: %s, %d sinks from %.1f-%.1f ps to %.1f-%.1f ps (target %.1f), %d split buffers in, %d builder delay buffers out, %d leaf buffers in" \
     $root [llength $sinks] {*}$first [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $target $split $removed $added]
 }
