@@ -45,6 +45,8 @@ r34 eac_top  GDS, sign-off  -81.8    -4,165   -46.9     0        0   156,282 die
 r35 eac_part shorts, failed --       --       --        --       2   18,662 die  r35_part_shorts_stage.rst
 r36 eac_part GDS, sign-off  +9.6     0        +0.2      0        0   18,662 die  r36_part_grid_relief.rst
 r36 eac_top  sign-off, r34  -81.8    -4,165   -46.9     0        0   156,282 die r36_part_grid_relief.rst
+r37 eac_part GDS, sign-off  +3.3     0        -10.8     0        23  18,662 die  r37_part_leaf_span.rst
+r39 eac_top  tree's repair  -71.0    -149     -47.5     --       --  --          r39_top_tree_leaves.rst
 === ======== ============== ======== ======== ========= ======== === =========== ===================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of

@@ -17,7 +17,7 @@ and `eac_top`.
 (drawn as their abstracts), the spine with its cells, its four upright SRAMs
 and the bus channel above them.*
 
-**Status: not signed off.** The partition's latest run is r36: r32's
+**Status: not signed off.** The delivered partition is r36's: r32's
 layout (flow of commit e5cf33a) with the shorts stage of commit 3d604da
 after its ECO. The top's layout is r34's (commit 500ed7b, on r32's
 partition views, which r36 leaves byte for byte the same), signed off again
@@ -33,7 +33,12 @@ routing, DRC, LVS and every netlist check. The route's two M3 shorts to VDD
 are gone: the shorts stage takes out the two VDD via stacks whose pads the
 wires touched, where no wire could move (`runs/r35_part_shorts_stage.rst`
 has the moves that failed). Its one open item is clock slew at TT, 78.9 ps
-on 9 leaf pins of `u_reorder` against 60 ps.
+on 9 leaf pins of `u_reorder` against 60 ps. A fourth attempt at it, r37,
+split every gated leaf wider than 30 um at the tree stage: that leaf was
+cured, but the rebuilt partition came out worse after the tree (23 route
+markers, hold -10.8 ps at FF, 96.5 ps on two other clock pins), so the
+change was taken back and the delivered partition stays r36's
+(`runs/r37_part_leaf_span.rst`).
 
 The top (`runs/r34_top_bus_channel.rst`) carries the RTL fixes of the ray
 stepper's select, the read drain's `RREADY` and the request payloads' reset
@@ -53,6 +58,16 @@ TT (165.1 ps on 21 of 4,854 pins in `u_output`'s skids), each the same
 figure as r34's. Its levels check is open because the partition's own run
 is OPEN. That run wrote the top's figures to `runs/signoff.csv`
 (`--record`).
+
+The top's flow has since changed at the tree and placement (r39, judged on
+placement estimates with views of a placed partition, not routed): wide
+clock leaves are split within the builder's 30 um diameter, each partition's
+clock feed ends beside its pin, and each constant partition input gets a
+tie cell beside it. On those estimates no register clock pin is over
+36.7 ps (138.1 ps before), the partition clock pins read 20 to 23 ps (98 to
+157 ps), and the constant `ray_data[63]` nets are gone
+(`runs/r39_top_tree_leaves.rst`). The top has not been routed with them, so
+the sign-off figures above are still r34's.
 
 Flat timing of the routed top with the partitions' netlists and SPEF meets
 the shift entry analysis at both corners (`u_part0`'s enable tree +6.2 ps at
